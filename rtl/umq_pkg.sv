@@ -16,6 +16,14 @@ package umq_pkg;
   parameter int SEQUENCE_BITS = 7;
   parameter int SCAN_CHAINS = 8;
 
+  // Positions and queue depths
+  parameter int POSITION_BITS = 11;
+  parameter int RESERVE = 3;
+  parameter int REQUEST_QUEUE_DEPTH = 4;
+  parameter int SCANS = 4;
+  parameter int ADMITTED = SCANS + 1;
+  parameter int RESULT_CREDITS = 8;
+
   // Match word, as stored in the entry banks
   typedef struct packed {
     logic [31:0] tag;
@@ -52,5 +60,31 @@ package umq_pkg;
     logic [19:0] source;
     logic [31:0] tag;
   } result_t;
+
+  // Index of the lowest set bit of up to 64, as a tree of pairs so that its depth is six
+  // muxes rather than a chain
+  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+    logic [63:0] found;
+    logic [5:0]  index [64];
+    found = bits;
+    for (int node = 0; node < 64; node++) begin
+      index[node] = '0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int node = 0; node < (32 >> level); node++) begin
+        index[node] = found[2 * node] ? index[2 * node] : (index[2 * node + 1] | 6'(1 << level));
+        found[node] = found[2 * node] | found[2 * node + 1];
+      end
+    end
+    return index[0];
+  endfunction
+
+  // Positions are {sequence, offset} and wrap, so they are ordered as serial numbers
+  function automatic logic position_before(input logic [POSITION_BITS-1:0] first,
+                                           input logic [POSITION_BITS-1:0] second);
+    logic [POSITION_BITS-1:0] difference;
+    difference = first - second;
+    return difference[POSITION_BITS-1];
+  endfunction
 
 endpackage

@@ -1,0 +1,31 @@
+include = "signoff/umq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/umq/base/1_synth.v"
+odb = "build/flow/results/asap7/umq/base/6_final.odb"
+gds = "build/flow/results/asap7/umq/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/umq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/umq_shift.sdc"]
+
+# The kit's Liberty of the register file carries placeholder power tables (about 5 mW at
+# 900 MHz). Power is taken on a run-time copy without them, and each macro counts 2.0 mW.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+lib = { typical = "build/views/fakeregfile_128x64_nopower.lib" }
+
+[power]
+macro_mw = { fakeregfile_128x64 = 2.0 }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis; the chains shift only with scan_en high"
