@@ -2,7 +2,7 @@
 package umq_pkg;
 
   // Sizing
-  parameter int RINGS = 24;
+  parameter int RINGS = 16;
   parameter int RING_BITS = 5;
   parameter int SEGMENTS = 64;
   parameter int SEGMENT_BITS = 6;
