@@ -176,7 +176,8 @@ Back-pressure on arrivals
 
 The entry store holds 1,024 messages in 64 segments of 16, and the handle store 1,024
 handles. ``arr_ready`` is low while fewer than three free segments or fewer than three free
-handle slots remain. It rises again when the squeeze or the retirement of consumed segments
+handle slots remain. Because ``arr_ready`` comes from a flop, it is computed from the counts
+after the current edge, and it can be low for one cycle while exactly three remain. It rises again when the squeeze or the retirement of consumed segments
 returns segments to the free list, or when hits free slots. An accepted arrival never waits
 inside the queue, so a request accepted after it always sees it.
 
@@ -229,7 +230,9 @@ count 0, the same address, and the read data (read) or the written data (write).
 frame with a non-zero hop count is forwarded with the hop count decreased by one. Response
 frames are forwarded unchanged. Forwarded frames keep their order and leave as four
 consecutive flits. A frame that arrives while the node is sending a response waits in a
-one-frame buffer, so no frame is lost outside a reset.
+one-frame buffer, so no frame is lost outside a reset. A request frame addressed to this node
+that arrives while the node is still performing an access breaks the one-outstanding rule and
+is dropped without a response.
 
 The response has status 1 (error) and no effect when the register address is not in the map
 below, when a read-only register is written, when a ring is enabled while its flush is still
@@ -327,8 +330,8 @@ the reset or answered with an error, and is never performed after the reset.
 A ``ring_clk`` reset alone drops the frame being received or sent and leaves the queue
 untouched. ``ring_out_valid`` is low from the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` falls. When ``ring_rst_n`` rises, let edge 1 be the first rising edge of
-``ring_clk`` at which it is high. Frames whose first flit arrives at edge 4 or later are
-handled normally, and earlier ones are dropped. An access that the ``clk`` side was
+``ring_clk`` at which it is high. Frames whose first flit arrives at edge 4 or later, after at
+least one cycle with ``ring_in_valid`` low, are handled normally, and earlier ones are dropped. An access that the ``clk`` side was
 performing when the ``ring_clk`` reset started is completed there but gets no response.
 
 Scan
