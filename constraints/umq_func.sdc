@@ -1,0 +1,3 @@
+# Madura-UMQ functional mode
+set umq_mode func
+source constraints/umq_common.sdc

@@ -1,0 +1,3 @@
+# Madura-UMQ scan shift mode
+set umq_mode shift
+source constraints/umq_common.sdc

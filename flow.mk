@@ -1,0 +1,58 @@
+# Implementation of the umq block: ORFS on asap7 through placement, and its checks
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/umq/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/umq/base
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform sets DONT_USE_CELLS after the design's
+# config, so the list is given on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan global-place place check-global-place check-place report-place \
+	check-floorplan test-check-floorplan early
+
+# Stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) -f flow.mk check-global-place
+
+place:
+	$(ORFS) place
+	$(MAKE) -f flow.mk check-place
+
+# Checks and reports
+check-global-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_design.tcl RUN_LOG_NAME_STEM=3_3_check \
+		UMQ_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb UMQ_CHECK_LEGAL=0
+
+check-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_design.tcl RUN_LOG_NAME_STEM=3_5_check \
+		UMQ_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb UMQ_CHECK_LEGAL=1
+
+report-place:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+		UMQ_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb UMQ_REPORT=$(FLOW_REPORTS)/3_place_paths.rpt
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --odb $(FLOW_RESULTS)/3_place.odb
+
+# The check must reject a settings file whose result pins leave the east edge.
+test-check-floorplan:
+	mkdir -p $(FLOW_WORK)
+	python3 scripts/check_floorplan.py --config flow/config.mk --settings-only
+	! python3 scripts/check_floorplan.py --config tests/cases/floorplan/result_pins_south.mk --settings-only \
+		> $(FLOW_WORK)/result_pins_south.log
+	grep -q "^FAIL  pin side settings" $(FLOW_WORK)/result_pins_south.log
+
+early:
+	signoff run signoff/umq.toml -j 8 --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early

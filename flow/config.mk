@@ -1,0 +1,86 @@
+# Madura-UMQ block, ORFS settings for asap7
+
+export DESIGN_NAME = umq
+export DESIGN_NICKNAME = umq
+export PLATFORM = asap7
+
+UMQ_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+UMQ_FLOW := $(UMQ_ROOT)/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+
+# Sources, as design.json lists them
+UMQ_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(UMQ_ROOT)/design.json)
+export VERILOG_FILES = $(addprefix $(UMQ_ROOT)/,$(UMQ_RTL))
+export SDC_FILE = $(UMQ_ROOT)/constraints/umq_flow.sdc
+export UMQ_FLOW_SDC = $(SDC_FILE)
+
+# Register file
+export ADDITIONAL_LEFS = $(KIT)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(KIT)/lib/NLDM/fakeregfile_128x64.lib
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+# Every RAM of the design is a macro. Without this, slang turns arrays written by per-element
+# assigns into memories with asynchronous write ports, which Yosys cannot map.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+export SYNTH_CANONICALIZE_TCL = $(UMQ_FLOW)/synth_keep.tcl
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Floorplan
+# The first synthesis at RINGS = 24 gives 11,100 um2 of cells. With 830 um2 more for scan,
+# 10% for repair and 3,370 um2 of macros, 50% utilization needs 31,400 um2 of core: 3600 sites
+# by 600 rows (194.4 x 162.0 um, 1.2:1), inside a 2.16 um margin.
+export DIE_AREA = 0 0 198.72 166.32
+export CORE_AREA = 2.16 2.16 196.56 164.16
+export FOOTPRINT_TCL = $(UMQ_FLOW)/pins.tcl
+export UMQ_PINS_WEST = arr_*
+export UMQ_PINS_NORTH = req_*
+export UMQ_PINS_EAST = res_*
+export UMQ_PINS_SOUTH = clk ring_clk rst_n ring_rst_n ring_in_* ring_out_* scan_*
+export POST_FLOORPLAN_TCL = $(UMQ_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(UMQ_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(UMQ_FLOW)/pdn.tcl
+# Synthesis buffers go before placement. The stock floorplan repair in their place spends two
+# minutes on wire-load slack, mostly by swapping cells to SLVT.
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(UMQ_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(UMQ_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(UMQ_FLOW)/place_finish.tcl
+export TNS_END_PERCENT = 10
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(UMQ_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(UMQ_FLOW)/final_report.tcl
+
+# Own scripts and constraints as prerequisites, so that a change reruns its stage
+UMQ_RESULTS := $(or $(WORK_HOME),.)/results/asap7/umq/$(or $(FLOW_VARIANT),base)
+$(UMQ_RESULTS)/1_synth.odb: $(wildcard $(UMQ_ROOT)/constraints/*.sdc)
+$(UMQ_RESULTS)/2_1_floorplan.odb: $(UMQ_FLOW)/scan_swap.tcl
+$(UMQ_RESULTS)/3_3_place_gp.odb: $(UMQ_FLOW)/scan_stitch.tcl
+$(UMQ_RESULTS)/3_4_place_resized.odb: $(UMQ_FLOW)/place_repair.tcl
+$(UMQ_RESULTS)/3_5_place_dp.odb: $(UMQ_FLOW)/place_finish.tcl
+
