@@ -43,8 +43,15 @@ report-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 		UMQ_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb UMQ_REPORT=$(FLOW_REPORTS)/3_place_paths.rpt
 
+# PLACED picks the database, the detailed placement by default
+PLACED ?= $(FLOW_RESULTS)/3_place.odb
+
 check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --odb $(FLOW_RESULTS)/3_place.odb
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --odb $(PLACED)
+
+check-floorplan-global:
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --global-placement \
+		--odb $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # The check must reject a settings file whose result pins leave the east edge.
 test-check-floorplan:
@@ -55,4 +62,4 @@ test-check-floorplan:
 	grep -q "^FAIL  pin side settings" $(FLOW_WORK)/result_pins_south.log
 
 early:
-	signoff run signoff/umq.toml -j 8 --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+	signoff run signoff/umq.toml -j 8 --early $(PLACED) --out build/signoff/early

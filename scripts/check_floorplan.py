@@ -119,7 +119,7 @@ def shift_loads(net):
     return found
 
 
-def check_database(odb_path, settings):
+def check_database(odb_path, settings, legalized):
     import odb
 
     db = odb.dbDatabase.create()
@@ -155,6 +155,10 @@ def check_database(odb_path, settings):
     rows = [row.getName() for row in block.getRows()
             if any(row.getBBox().xMin() < x2 and x1 < row.getBBox().xMax() and row.getBBox().yMin() < y2
                    and y1 < row.getBBox().yMax() for x1, y1, x2, y2 in zones)]
+    # Global placement may still overlap the halos, which legalization then clears, so there
+    # only the rows are held to the keep-outs.
+    if not legalized:
+        intruders = []
     report("keep-outs", len(macros) == 12 and not intruders and not rows,
            f"{len(macros)} macros, {len(intruders)} cells and {len(rows)} rows within {HALO_UM} um of a macro"
            + (f", such as {intruders[:3]}" if intruders else ""))
@@ -287,6 +291,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--odb")
     parser.add_argument("--settings-only", action="store_true")
+    parser.add_argument("--global-placement", action="store_true", help="the database is not legalized yet")
     arguments = parser.parse_args()
 
     try:
@@ -295,7 +300,7 @@ def main():
         if not arguments.settings_only:
             if not arguments.odb:
                 raise RuntimeError("no placed database given")
-            check_database(arguments.odb, settings)
+            check_database(arguments.odb, settings, not arguments.global_placement)
     except Exception as error:
         report("run", False, f"the check could not finish: {error!r}")
 

@@ -2,7 +2,7 @@ include = "signoff/umq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/umq/base/1_synth.v"
+synth = "build/flow/results/asap7/umq/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/umq/base/6_final.odb"
 gds = "build/flow/results/asap7/umq/base/6_final.gds"
 
@@ -16,6 +16,40 @@ sdc = ["constraints/umq_shift.sdc"]
 
 # The kit's Liberty of the register file carries placeholder power tables (about 5 mW at
 # 900 MHz). Power is taken on a run-time copy without them, and each macro counts 2.0 mW.
+# Scan ports, in both modes, and the functional budgets again for shift
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "arr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
