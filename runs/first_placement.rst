@@ -97,3 +97,19 @@ were added to the configuration. Without them the sdc check fails on those ports
 
 Hold, clock tree, routing and the IR drop were not run. The SS slack above does not meet the
 target.
+
+Picture
+-------
+
+.. figure:: first_placement.png
+   :width: 600
+
+   Detailed placement of this run, drawn by ``scripts/dump_placement.py`` and
+   ``scripts/layout_picture.py``. Macros are dark grey. The units are valid_map (brown, north-west),
+   scan (cyan, north), ring_manager (purple, north-east), slot_alloc (lime, east), result
+   (orange, east), squeeze (pink, in the macro band), segment_alloc (magenta, south), csr (yellow,
+   south-west and south-east) and regring (blue, south).
+
+The picture shows why the worst path is long. scan sits north of the band, ring_manager
+north-east and segment_alloc south of it, so a path from scan through a ring record and the
+segment table and back crosses the band twice.
