@@ -7,12 +7,9 @@ JOBS ?= 8
 
 all: bench
 
-# Run-time copy of the register file's Liberty without placeholder power
-MACRO_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
-build/views/fakeregfile_128x64_nopower.lib: $(MACRO_LIB) scripts/strip_lib_power.py
-	python3 scripts/strip_lib_power.py $< $@
+include flow.mk
 
-macro-views: build/views/fakeregfile_128x64_nopower.lib
+macro-views: $(MACRO_VIEW)
 
 # Protocol models (outside CI)
 model:
@@ -31,7 +28,6 @@ coverage: macro-views
 function: macro-views
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
--include flow.mk
 
 clean:
 	rm -rf build/signoff build/views

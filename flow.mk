@@ -61,5 +61,10 @@ test-check-floorplan:
 		> $(FLOW_WORK)/result_pins_south.log
 	grep -q "^FAIL  pin side settings" $(FLOW_WORK)/result_pins_south.log
 
-early:
+# Run-time copy of the register file's Liberty without its placeholder power tables
+MACRO_VIEW := build/views/fakeregfile_128x64_nopower.lib
+$(MACRO_VIEW): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib scripts/strip_lib_power.py
+	python3 scripts/strip_lib_power.py $< $@
+
+early: $(MACRO_VIEW)
 	signoff run signoff/umq.toml -j 8 --early $(PLACED) --out build/signoff/early
