@@ -3,13 +3,17 @@ SHELL := /bin/bash
 CONFIG := signoff/umq.toml
 JOBS ?= 8
 
-.PHONY: all model bench mutants coverage function early macro-views clean
+.PHONY: all check model bench mutants coverage function macro-views clean
 
 all: bench
 
 include flow.mk
 
 macro-views: $(MACRO_VIEW)
+
+# Landing checks, as CI runs them
+check:
+	bash scripts/check.sh
 
 # Protocol models (outside CI)
 model:
