@@ -786,6 +786,20 @@ module umq_tb;
       reg_expect(ADDRESS_INVALID, model.invalid, '1, what);
     endtask
 
+    static task check_all_counters(string what);
+      for (int ring = 0; ring < rings; ring++) check_ring_counters(ring, what);
+      check_global_counters(what);
+    endtask
+
+    static task check_free_slots(string what);
+      int free_segments;
+      int free_slots;
+      read_status(free_segments, free_slots);
+      if (free_slots != HANDLE_SLOTS - model.stored()) begin
+        fail($sformatf("%s: STATUS free slots %0d, expected %0d", what, free_slots, HANDLE_SLOTS - model.stored()));
+      end
+    endtask
+
     static task set_config(int threshold);
       reg_write(ADDRESS_CONFIG, threshold);
       reg_expect(ADDRESS_CONFIG, threshold, 32'h7f, "CONFIG write");
@@ -861,6 +875,58 @@ module umq_tb;
       cycles(2);
     endtask
 
+    // Held requests. While res_ready is low the request port stalls once the result credits and
+    // the request queue are used up. The number accepted until then is measured once per run.
+    static int stall_count = 0;
+
+    static task wait_request_stall();
+      int unsigned start;
+      start = cycle;
+      while (cycle - (last_request_edge > start ? last_request_edge : start) < 40) @(posedge clk);
+    endtask
+
+    static task measure_stall(int filler_ring);
+      int unsigned accepted_before;
+      wait_quiet();
+      res_ready_mode = READY_LOW;
+      accepted_before = requests_accepted;
+      for (int k = 0; k < 64; k++) push_take_oldest(filler_ring);
+      wait_request_stall();
+      stall_count = requests_accepted - accepted_before;
+      $display("request port stalls after %0d requests with results held", stall_count);
+      if (stall_count < 2 || stall_count > 40) fail($sformatf("request port stalled after %0d requests", stall_count));
+      res_ready_mode = READY_ALWAYS;
+      wait_quiet();
+    endtask
+
+    // The request goes in as the place-th last before the stall, between misses to an empty ring,
+    // so it is still waiting when the port stalls
+    static task hold_request(int filler_ring, int place, int ring, int source, logic [31:0] tag);
+      res_ready_mode = READY_LOW;
+      for (int k = place; k < stall_count; k++) push_take_oldest(filler_ring);
+      push_request(ring, source, 1'b0, tag, 32'hffff_ffff);
+      for (int k = 1; k < place; k++) push_take_oldest(filler_ring);
+      wait_request_stall();
+      if (request_queue.size() != 0) begin
+        fail($sformatf("request port stalled with %0d requests still to send", request_queue.size()));
+      end
+    endtask
+
+    // Free segments settle once the squeeze has nothing left to do
+    static task wait_squeeze(string what);
+      int free_segments;
+      int free_slots;
+      int previous;
+      previous = -1;
+      read_status(free_segments, free_slots);
+      for (int poll = 0; poll < 40 && free_segments != previous; poll++) begin
+        previous = free_segments;
+        cycles(300);
+        read_status(free_segments, free_slots);
+        if (poll == 39) fail($sformatf("%s: free segments still moving", what));
+      end
+    endtask
+
     // Queue reset pulse
     static task queue_reset(int hold_edges);
       @(negedge clk);
@@ -907,6 +973,8 @@ module umq_tb;
       ring_expect_nothing(8, "at the end of the run");
       if (outstanding != 0) fail($sformatf("%0d requests without a result", outstanding));
       $display("FIGURE cycles %0d", cycle);
+      check_all_counters("end of run");
+      check_free_slots("end of run");
       if (!failed) $display("BENCH PASS");
       $finish;
     endtask
@@ -1033,6 +1101,26 @@ module umq_tb;
       wait_quiet();
       push_request(10, 6, 1'b0, 32'h0a00, 32'hffff_ffff);
       wait_quiet();
+
+      // Emptied rings give their segments back, and the last ring takes them over. Requests to
+      // the emptied rings then miss.
+      queue_reset(12);
+      for (int ring = 0; ring < rings - 1; ring++) begin
+        for (int k = 0; k < 4; k++) push_arrival(ring, 3, 32'h0b00_0000 + 16 * ring + k, k % 4);
+      end
+      wait_quiet();
+      for (int ring = 0; ring < rings - 1; ring++) begin
+        for (int k = 0; k < 4; k++) push_take_oldest(ring);
+      end
+      wait_quiet();
+      cycles(50);
+      check_status(0, "emptied rings");
+      for (int k = 0; k < 16 * (rings + 4); k++) push_arrival(rings - 1, 3, 32'h0b10_0000 + k, k % 4);
+      wait_quiet();
+      for (int ring = 0; ring < rings - 1; ring++) push_take_oldest(ring);
+      wait_quiet();
+      for (int k = model.count(rings - 1); k > 0; k--) push_take_oldest(rings - 1);
+      wait_quiet();
     endtask
 
     // Limits run
@@ -1078,6 +1166,15 @@ module umq_tb;
       if (free_segments >= 3 && free_slots >= 3) begin
         fail($sformatf("arr_ready stayed low with %0d free segments and %0d free slots", free_segments, free_slots));
       end
+
+      // Ring 0 drains a row at a time, odd lanes first by tag, then the even ones in order
+      for (int row = 0; row < 976 / 8; row++) begin
+        for (int lane = 1; lane < 8; lane += 2) begin
+          push_request(0, 0, 1'b1, 32'h0100_0000 + 8 * row + lane, 32'hffff_ffff);
+        end
+        for (int lane = 0; lane < 8; lane += 2) push_take_oldest(0);
+      end
+      wait_quiet(20000, "drain by rows");
 
       // Drain in order
       for (int ring = 0; ring < 2; ring++) begin
@@ -1165,6 +1262,8 @@ module umq_tb;
       int previous;
       logic [31:0] tag;
       int kept_tags[$];
+      int depths[3] = '{9, 32, 43};
+      int others[$];
 
       // Holes from out-of-order hits, then in-order hits move the scan
       set_config(0);
@@ -1224,6 +1323,106 @@ module umq_tb;
       squeeze_against_stream(4, 6, "half-empty ring");
       for (int k = model.count(4); k > 0; k--) push_take_oldest(4);
       wait_quiet(20000, "drain of the half-empty ring");
+
+      // Ring 3 is squeezed just above the segments of ring 2, at several depths. A request of
+      // ring 2 bounded halfway through its tail segment must miss the later arrivals there.
+      foreach (depths[index]) begin
+        queue_reset(12);
+        set_config(0);
+        for (int k = 0; k < 16 * depths[index] + 8; k++) push_arrival(2, 2, 32'h0c00_0000 + k, k % 4);
+        for (int k = 0; k < 64; k++) push_arrival(3, 3, 32'h0c10_0000 + k, k % 4);
+        wait_arrivals(2000, "rings 2 and 3");
+        for (int k = 1; k < 48; k++) begin
+          if (k % 4 != 0) push_request(3, 3, 1'b0, 32'h0c10_0000 + k, 32'hffff_ffff);
+        end
+        wait_quiet();
+        set_config(127);
+        wait_squeeze("ring 3 above ring 2");
+        push_request(2, 2, 1'b0, 32'h0c0f_ffff, 32'hffff_ffff);
+        for (int k = 0; k < 8; k++) push_arrival(2, 2, 32'h0c0f_ffff, k % 4);
+        wait_quiet();
+        check_status(2, "ring 3 squeezed");
+        for (int ring = 2; ring <= 3; ring++) begin
+          for (int k = model.count(ring); k > 0; k--) push_take_oldest(ring);
+        end
+        wait_quiet();
+      end
+
+      // A second pass on ring 4 resumes where the first one stopped, after a pass on ring 6,
+      // while the other rings take a steady stream of arrivals
+      queue_reset(12);
+      set_config(0);
+      for (int k = 0; k < 64; k++) push_arrival(4, 1, 32'h0d20_0000 + k, k % 4);
+      for (int k = 0; k < 96; k++) push_arrival(6, 1, 32'h0d60_0000 + k, k % 4);
+      wait_arrivals(1000, "rings 4 and 6");
+      for (int k = 1; k < 48; k += 2) push_request(4, 1, 1'b0, 32'h0d20_0000 + k, 32'hffff_ffff);
+      wait_quiet();
+      set_config(127);
+      wait_squeeze("first pass on ring 4");
+      for (int k = 1; k < 80; k += 2) push_request(6, 1, 1'b0, 32'h0d60_0000 + k, 32'hffff_ffff);
+      wait_quiet();
+      wait_squeeze("pass on ring 6");
+      set_config(0);
+      for (int k = 64; k < 88; k++) push_arrival(4, 1, 32'h0d20_0000 + k, k % 4);
+      wait_arrivals(1000, "ring 4 grows");
+      for (int k = 49; k < 64; k++) begin
+        if (k % 4 != 0) push_request(4, 1, 1'b0, 32'h0d20_0000 + k, 32'hffff_ffff);
+      end
+      wait_quiet();
+      for (int ring = 0; ring < rings; ring++) begin
+        if (ring != 4 && ring != 6) others.push_back(ring);
+      end
+      for (int k = 0; k < 420; k++) push_arrival(others[k % others.size()], 2, 32'h0d80_0000 + k, k % 4);
+      set_config(127);
+      wait_quiet();
+      wait_squeeze("second pass on ring 4");
+      check_status(rings, "after the second pass");
+
+      // Each message of ring 4 is still found by its tag, the youngest first
+      for (int k = model.count(4) - 1; k >= 0; k--) push_request(4, 0, 1'b1, model.messages[4][k].tag, 32'hffff_ffff);
+      for (int ring = 0; ring < rings; ring++) begin
+        for (int k = model.count(ring); k > 0; k--) push_take_oldest(ring);
+      end
+      wait_quiet();
+
+      // A segment of holes near the front of a full ring 9, so the squeeze moves whole rows while
+      // arrivals stream into ring 10
+      set_config(0);
+      for (int k = 0; k < 160; k++) push_arrival(9, 5, 32'h0d90_0000 + k, k % 4);
+      wait_arrivals(1000, "ring 9");
+      for (int k = 1; k <= 16; k++) push_request(9, 5, 1'b0, 32'h0d90_0000 + k, 32'hffff_ffff);
+      wait_quiet();
+      for (int k = 0; k < 300; k++) push_arrival(10, 5, 32'h0da0_0000 + k, k % 4);
+      set_config(127);
+      wait_quiet();
+      wait_squeeze("ring 9 moved by a segment");
+      for (int ring = 9; ring <= 10; ring++) begin
+        for (int k = model.count(ring); k > 0; k--) push_take_oldest(ring);
+      end
+      wait_quiet();
+
+      // The squeeze stops short of the segment that bounds a waiting request of its ring, at
+      // each place in the request queue
+      queue_reset(12);
+      measure_stall(7);
+      for (int place = 1; place <= 4; place++) begin
+        set_config(0);
+        for (int k = 0; k < 56; k++) push_arrival(3, 4, 32'h0d30_0000 + k, k % 4);
+        wait_arrivals(400, "pinned ring");
+        for (int k = 1; k < 48; k++) begin
+          if (k % 4 != 0) push_request(3, 4, 1'b0, 32'h0d30_0000 + k, 32'hffff_ffff);
+        end
+        wait_quiet();
+        hold_request(7, place, 3, 4, 32'h0d3f_ffff);
+        for (int k = 0; k < 24; k++) push_arrival(3, 4, 32'h0d3f_ffff, k % 4);
+        wait_arrivals(400, "arrivals behind the waiting request");
+        set_config(127);
+        wait_squeeze("pinned ring");
+        res_ready_mode = READY_ALWAYS;
+        wait_quiet();
+        for (int k = model.count(3); k > 0; k--) push_take_oldest(3);
+        wait_quiet();
+      end
     endtask
 
     // Arrivals wait for a segment while missing requests keep the scan busy on the ring
@@ -1341,6 +1540,25 @@ module umq_tb;
         enable_ring_when_flushed(4, 20);
       end
       check_status(3, "end of flush run");
+
+      // On every ring, a request that waits in the request queue when its ring is disabled still
+      // takes its message, at each place in the queue
+      measure_stall(1);
+      for (int ring = 0; ring < rings; ring++) begin
+        for (int place = 1; place <= 4; place++) begin
+          push_arrival(ring, 6, 32'h0f70_0000 + place, place % 4);
+          wait_quiet();
+          hold_request(ring ^ 1, place, ring, 6, 32'h0f70_0000 + place);
+          reg_access(1'b1, ADDRESS_RING_CTRL + ring, 32'h0, error, echo);
+          if (error) fail($sformatf("disabling ring %0d answered with an error", ring));
+          model.set_enable(ring, 1'b0);
+          cycles(60);
+          res_ready_mode = READY_ALWAYS;
+          wait_quiet();
+          enable_ring_when_flushed(ring, 20);
+        end
+      end
+      check_status(1, "after the held requests");
     endtask
 
     // Queue reset run
@@ -1700,6 +1918,8 @@ module umq_tb;
     static task test_latency();
       int latency [5];
       int largest_step;
+      int unsigned at;
+      int unsigned stalls;
 
       // One message, then its request on an idle queue
       push_arrival(0, 1, 32'h0011, 1);
@@ -1729,6 +1949,29 @@ module umq_tb;
                latency[4]);
       $display("FIGURE row_step_cycles %0d", largest_step);
       if (largest_step > 1) fail($sformatf("a further row added %0d cycles", largest_step));
+
+      // Requests on every edge to a ring with a tail segment full of holes are all taken at once,
+      // with the squeeze wanted
+      for (int ring = 0; ring < 5; ring++) begin
+        for (int k = model.count(ring); k > 0; k--) push_take_oldest(ring);
+      end
+      wait_quiet();
+      set_config(127);
+      for (int ring = 0; ring < rings; ring++) begin
+        for (int k = 0; k < 64; k++) push_arrival(ring, 2, 32'h0030_0000 + k, k % 4);
+        wait_arrivals(400, "stream setup");
+        for (int k = 48; k < 64; k++) push_request(ring, 2, 1'b0, 32'h0030_0000 + k, 32'hffff_ffff);
+        wait_quiet();
+        cycles(50);
+        at = cycle + 4;
+        for (int k = 0; k < 48; k++) push_take_oldest(ring, at + k);
+        wait (request_queue.size() <= 40);
+        request_ready_low_edges = 0;
+        wait (request_queue.size() == 0);
+        stalls = request_ready_low_edges;
+        wait_quiet();
+        if (stalls != 0) fail($sformatf("requests to ring %0d on every edge stalled %0d times", ring, stalls));
+      end
     endtask
 
     // Sustained workload runs
