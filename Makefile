@@ -30,7 +30,7 @@ coverage: macro-views
 	signoff run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
 function: macro-views
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 
 clean:

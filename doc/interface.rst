@@ -157,7 +157,7 @@ Throughput and latency
 The arrival port accepts one arrival per cycle, back to back to one ring or to different
 rings, for as long as the queue has room (see below). The request port accepts one request
 per cycle. Each request scans its ring from the oldest message, one row of eight entries
-per cycle, and the queue keeps up to three requests scanning at once. With one arrival and
+per cycle, and the queue keeps up to four requests scanning at once. With one arrival and
 one request offered every cycle and each request matching a message in the first row it
 reads, the sustained rates are one append and eight scanned entries per cycle, which is
 7.2 G entries per second at 900 MHz.
@@ -177,9 +177,10 @@ Back-pressure on arrivals
 The entry store holds 1,024 messages in 64 segments of 16, and the handle store 1,024
 handles. ``arr_ready`` is low while fewer than three free segments or fewer than three free
 handle slots remain. Because ``arr_ready`` comes from a flop, it is computed from the counts
-after the current edge, and it can be low for one cycle while exactly three remain. It rises again when the squeeze or the retirement of consumed segments
-returns segments to the free list, or when hits free slots. An accepted arrival never waits
-inside the queue, so a request accepted after it always sees it.
+after the current edge, and it can be low for one cycle while exactly three remain. It rises
+again when the squeeze or the retirement of consumed segments returns segments to the free
+list, or when hits free slots. An accepted arrival never waits inside the queue, so a request
+accepted after it always sees it.
 
 Since a ring holds its messages in whole segments, a ring with many holes can hold segments
 that few messages use. The squeeze compacts such rings in the background and returns the
@@ -232,7 +233,9 @@ frames are forwarded unchanged. Forwarded frames keep their order and leave as f
 consecutive flits. A frame that arrives while the node is sending a response waits in a
 one-frame buffer, so no frame is lost outside a reset. A request frame addressed to this node
 that arrives while the node is still performing an access breaks the one-outstanding rule and
-is dropped without a response.
+is dropped, neither answered nor forwarded. A frame whose ``ring_in_valid`` falls before its
+fourth flit is abandoned, and if it was being forwarded, the flits already received leave as a
+truncated frame.
 
 The response has status 1 (error) and no effect when the register address is not in the map
 below, when a read-only register is written, when a ring is enabled while its flush is still
@@ -303,9 +306,10 @@ may or may not be counted.
 Writing 0 to the enable bit of an enabled ring disables it and starts a flush: every message
 of the ring is dropped, its handle slots and segments are freed, and bit 1 reads 1 until this
 is done. Writing 1 while the flush runs is answered with an error. Writing the value that the
-bit already holds has no effect. A change of enable applies to transfers accepted after the
-write's response has left the node. Transfers of that ring accepted while the write is in
-flight may see either value, so a testbench leaves the ring quiet around such a write.
+bit already holds has no effect, and the other bits of a write are ignored. A change of
+enable applies to transfers accepted after the write's response has left the node. Transfers
+of that ring accepted while the write is in flight may see either value, so a testbench leaves
+the ring quiet around such a write.
 
 Resets
 ------
@@ -323,7 +327,7 @@ edge 9.
 
 During a ``clk`` reset the ring node keeps forwarding frames and answers every access to
 this node with an error. After the reset it starts performing accesses again once the
-``clk`` side has signalled that it is ready, which takes at most six ``ring_clk`` cycles
+``clk`` side has signalled that it is ready, which takes at most four ``ring_clk`` cycles
 after edge 8. An access that is in flight when the ``clk`` reset starts is either done before
 the reset or answered with an error, and is never performed after the reset.
 
@@ -331,8 +335,9 @@ A ``ring_clk`` reset alone drops the frame being received or sent and leaves the
 untouched. ``ring_out_valid`` is low from the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` falls. When ``ring_rst_n`` rises, let edge 1 be the first rising edge of
 ``ring_clk`` at which it is high. Frames whose first flit arrives at edge 4 or later, after at
-least one cycle with ``ring_in_valid`` low, are handled normally, and earlier ones are dropped. An access that the ``clk`` side was
-performing when the ``ring_clk`` reset started is completed there but gets no response.
+least one cycle with ``ring_in_valid`` low, are handled normally, and earlier ones are
+dropped. An access that the ``clk`` side was performing when the ``ring_clk`` reset started is
+completed there but gets no response.
 
 Scan
 ----

@@ -4,16 +4,15 @@ Madura-UMQ plan
 Madura-UMQ holds the unexpected messages of one network port of the NIC. The header parser
 appends each message header to the ring of its communicator. The receive engine sends
 requests, each of which scans one ring from its oldest entry, eight entries a cycle, and takes
-the oldest matching message or gets a miss. A match leaves a hole, and a background copy (the
-squeeze) moves later entries forward over the holes so that emptied segments go back to the
-free list. The NIC carries two of these blocks, one per port.
+the oldest matching message or gets a miss. A match leaves a hole, and a background
+compaction (the squeeze) moves later entries forward over the holes so that emptied segments
+go back to the free list. The NIC carries two of these blocks, one per port.
 
-The block is hardened as one flat level, ``umq``, in ASAP7 at 900 MHz, with about 50,000
-placed instances and twelve 128x64 register-file macros. We keep it flat because a block of
-this size should route in about two hours on eight threads, and a partition would only add a
-second set of views and a flat-timing step. What the ports and registers show is specified in
-:doc:`Madura-UMQ interface <interface>`. This page describes the structure behind them, the
-floorplan and the clocking.
+The block is hardened as one flat level, ``umq``, in ASAP7 at 900 MHz, with twelve 128x64
+register-file macros and about 93,000 placed standard cells at 16 rings. We keep it flat
+because a partition would only add a second set of views and a flat-timing step. What the
+ports and registers show is specified in :doc:`Madura-UMQ interface <interface>`, and this
+page gives the structure behind them as it is built.
 
 Units
 -----
@@ -27,32 +26,31 @@ Units
      - Contents
    * - ``umq_append``
      - ``clk``
-     - Arrival port register, tail update, entry and handle writes
+     - Arrival port register, A1 record update, entry and handle writes, ``arr_ready``
    * - ``umq_ring_manager``
      - ``clk``
-     - Ring records with read ports for append, scan and squeeze, and the interlocks between
-       them
+     - Ring records with read ports for the append, the snapshot, admission, S4 and the
+       squeeze, retirement of head segments and release of empty rings
    * - ``umq_segment_alloc``
      - ``clk``
-     - Free segment map, two free segments found ahead of use, segment table (next links and
-       sequence numbers)
+     - Free segment map, two-entry prefetch queue, segment link table with renumbering
    * - ``umq_slot_alloc``
      - ``clk``
      - Free slot map, two-stage search filling a four-slot queue at one slot per cycle
    * - ``umq_valid_map``
      - ``clk``
-     - One valid bit per entry, with set and clear ports and the bypass that S4 needs
+     - One valid bit per entry, with a row read for S3 and a one-hot row read for the squeeze
    * - ``umq_scan``
      - ``clk``
-     - Request port register, request queue, issue engine, eight compare lanes, oldest-match
-       select
+     - Request port register, request queue, admission register, four scan slots, read
+       register, eight compare lanes, S4 select, result credits
    * - ``umq_squeeze``
      - ``clk``
-     - Choice of ring and row, compaction and rotation, per-bank write buffers, segment unlink,
-       ring flush
+     - Choice of ring, row walk, compaction and rotation, per-bank write buffers, segment
+       unlink, ring flush
    * - ``umq_result``
      - ``clk``
-     - Handle read, result queue with credits, result port register
+     - Handle select, result port register and a seven-entry result queue
    * - ``umq_csr``
      - ``clk``
      - Configuration registers and counters
@@ -98,16 +96,18 @@ Storage
        write mask.
    * - Valid map
      - 1,024 flops
-     - One bit per entry, eight read per row
+     - One bit per entry, clock-gated per segment
    * - Slot map
-     - 1,024 flops
-     - Free handle slots, and a queue of four slots found ahead of use
+     - 1,024 flops and a four-entry queue
+     - Free handle slots. A search picks a 32-slot group with a free slot and then takes the
+       lowest free slot of that group into the queue.
    * - Segment table
-     - 64 x 13 flops, 64-bit free map
-     - Per segment a 6-bit next link and a 7-bit sequence number. Two free segments are found
-       ahead of use.
+     - 64 x 18 flops, 64-bit free map
+     - Per segment the next segment of its ring, that segment's 7-bit sequence number and the
+       owning ring. Two free segments wait in a prefetch queue, refilled from the lowest free
+       segment.
    * - Ring records
-     - ``RINGS`` x about 60 flops
+     - ``RINGS`` x 91 flops
      - See below
 
 An entry of the entry store is a 64-bit match word {tag[31:0], source[19:0], flags[1:0],
@@ -116,43 +116,48 @@ keeps the 32-bit payload handle at the entry's slot, and two handles share one 6
 The macro has only a typical Liberty view, so it is timed with a 10% derate, and figures that
 depend on it are estimates.
 
-The ring record holds the following fields.
+A position inside a ring is an 11-bit pair (sequence, offset), and positions are compared as
+serial numbers. The ring record holds the following fields, and all writers of one cycle are
+merged so that a record is written once per cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 70
+   :widths: 28 10 62
 
    * - Field
      - Bits
      - Meaning
    * - ``head``
-     - 10
-     - First entry still owned by the ring. Segments before it are free.
-   * - ``scan``
-     - 10
-     - Where the next request starts, at or after ``head``, past the holes already known
-   * - ``copy``
-     - 10
-     - Where the squeeze resumes on this ring
-   * - ``tail``
-     - 10
-     - Next append position
+     - 6
+     - First segment still owned by the ring
+   * - ``tail_segment``, ``tail_offset``
+     - 6, 4
+     - Next append place. The tail segment's sequence is ``next_sequence`` - 1, and an offset
+       of 0 means that the next append links a new segment.
+   * - ``scan_segment``, ``scan_position``
+     - 6, 11
+     - Where the next request starts, past the holes already known
+   * - ``scan_end``
+     - 1
+     - Scan has passed the last place of the tail segment. The next link moves it into the new
+       segment.
    * - ``count``
      - 11
      - Messages held (0 to 1,024)
+   * - ``segments``
+     - 7
+     - Segments linked to the ring (0 to 64)
    * - ``next_sequence``
      - 7
      - Sequence number that the next segment linked to the ring gets
-   * - ``owned``
-     - 1
-     - The ring holds a segment
+   * - Resume point
+     - 32
+     - Valid bit, destination (segment, position) and source (segment, row) where the last
+       squeeze pass on the ring stopped
 
-Each segment gets the ring's ``next_sequence`` when it is linked, and the counter then
-increments. Positions inside one ring are compared as (sequence, offset) pairs, with the 7-bit
-sequences compared as serial numbers. A request keeps its tail snapshot in this form, so the
-bound still holds after the segment that it points into has been released. A ring holds no
-segment while it is empty, except as described under rule 4, and an append that needs a new
-segment pops one in the same cycle.
+A request keeps its bound (the tail snapshot) as a position, so the bound still holds after
+the segment that it points into has been released. An append that needs a new segment pops
+one in the same cycle.
 
 Configuration is an enable per ring and one global squeeze threshold. There is no per-ring
 segment quota, because arrivals come in order on one port and one ring waiting at its quota
@@ -161,157 +166,218 @@ would stop all other rings.
 Pipelines
 ---------
 
-Stage *X* in cycle *n* means that the work of *X* is done in the clock cycle that begins *n*
-edges after the transfer was accepted. Cycle 0 begins at the acceptance edge.
+A transfer is accepted at edge 0, where its port register loads. Cycle *n* is the clock cycle
+between edges *n* and *n* + 1.
 
 Append
 ~~~~~~
 
 Appends run at one per cycle, back to back to one ring or to different rings. An accepted
-arrival never waits, so a request accepted after it always finds it.
+arrival never waits, so a request accepted after it always finds it. A0 is a single register,
+because A1 never stalls.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 80
+   :widths: 10 12 78
 
    * - Stage
      - Cycle
      - Work
    * - A0
-     - 0
-     - Port register. The ring number is checked against ``RINGS`` and the ring enable
-       (rule 7).
+     - edge 0
+     - Port register. The ring is decoded to one-hot and checked against ``RINGS`` and its
+       enable.
    * - A1
-     - 1
-     - The ring record is read and written back in the same cycle. The tail increments, the
-       segment boundary is checked, and at a boundary a prefetched segment is popped, its
-       sequence set from ``next_sequence`` and the previous segment's next link written. A
-       slot is taken from the slot queue. The next append to the same ring sees the new tail
-       through a one-cycle bypass.
+     - 0
+     - The ring record is read and written back at edge 1. The tail offset increments. At
+       offset 0 a prefetched segment is popped and gets ``next_sequence``, which then
+       increments. It is linked behind the old tail, or becomes head and ``scan`` of a ring
+       that held no segment. A slot is popped from the slot queue.
    * - A2
-     - 2
-     - The match word is written to its entry bank and the handle to the handle store. The
-       valid bit is set at the end of the cycle.
+     - 1
+     - The match word is written to its bank and the handle to the handle store at edge 2,
+       and the valid bit is set at the same edge.
 
-``arr_ready`` comes from a flop, so it falls one cycle after its condition. The arrivals that
-are accepted before it falls still need a segment and a slot each. We therefore hold a reserve
-of three: ``arr_ready`` falls while fewer than three free segments or three free slots are
-left, and both prefetches refill at one per cycle.
+``arr_ready`` is a flop. It is set for the next cycle when the free segments and the free
+slots, counted after this edge's pop, are both at least three, or at least four when an
+arrival is accepted at this edge, because that arrival's need for a segment is known only in
+A1. Returned segments and freed slots count one cycle later, to keep them out of the ready
+path, so ready can drop for one cycle when exactly three remain. The reserve of three covers
+the arrivals that are accepted before a low ready takes effect.
 
 Scan
 ~~~~
 
-A request reads one row of eight entries per cycle. S0 and S1 never stall, so the tail
-snapshot is always taken one cycle after acceptance. After S1 the request waits, if it must,
-in an eight-entry request queue. ``req_ready`` is a flop that is high while at least three
-queue entries are free, which covers the requests in S0 and S1 and the one accepted at the
-edge where ``req_ready`` falls.
+A request reads one row of eight entries per cycle. S0 is a single register and S1 never
+stalls, so the tail snapshot is always taken in cycle 0. After S1 the request waits, if it
+must, in a four-entry request queue. ``req_ready`` is set for the next cycle while the queue
+count after this edge, plus a request accepted at this edge, is at most three.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 80
+   :widths: 10 12 78
 
    * - Stage
      - Cycle
      - Work (first row, no contention)
    * - S0
-     - 0
-     - Port register. The ring number is checked in the same way. A request for an invalid or
-       disabled ring goes on as a miss without reading a row.
+     - edge 0
+     - Port register, with the ring decoded to one-hot
    * - S1
+     - 0
+     - The ring record is read and the bound is taken, {``next_sequence`` - 1,
+       ``tail_offset``}, or {``next_sequence``, 0} when the offset is 0. A request for an
+       invalid or disabled ring is marked and goes on as a miss without reading a row. The
+       request enters the queue at edge 1.
+   * - S2a
      - 1
-     - The ring record is read and the tail snapshot (sequence, offset) is taken. If the issue
-       engine has a free place, it takes the request here with ``scan`` from the same read.
-       Otherwise the request enters the request queue.
-   * - S2
+     - The queue head moves into the admission register at edge 2 if a result credit is free
+       and the squeeze does not own its ring. It takes the credit, reads ``scan`` and gets its
+       predicted start, first row and bound mask.
+   * - S2b
      - 2
-     - The issue engine picks the next row in turn among its requests, oldest first. The row
-       address comes from that request's register and goes to all eight banks, which take it
-       at the end of the cycle.
-   * - S3
+     - The admitted request moves into a free scan slot, and the row to issue is chosen and
+       loaded into the read register at edge 3.
+   * -
      - 3
-     - Each bank returns its word, and the lane next to the bank applies the tag mask and
-       compares tag and source.
-   * - S4
+     - The read register drives the row address to all eight banks, which sample it at
+       edge 4.
+   * - S3
      - 4
-     - The valid bits and the scan bounds are applied and the oldest match is picked. On a hit
-       its valid bit is cleared, ``count`` decrements and the request's rows still in flight
-       are cancelled. ``scan`` moves past the holes found. The request ends with a miss once
-       the row that holds its tail snapshot has been compared without a hit.
-   * - S5
+     - Each bank returns its word and the lane next to it compares tag under the mask and
+       source. The valid bits of the row and the S4 view of the ring record are read.
+   * - S4
      - 5
-     - The slot of the match drives the handle store address.
-   * - S6
+     - The holes of the two previous hits and the bound are applied and the oldest match is
+       picked. The row-order and start checks are made. On a hit the valid bit is cleared and
+       ``count`` decrements at edge 7. ``scan`` moves over the holes found at edge 6. The
+       handle store address is driven for the first matching lane.
+   * - S5
      - 6
-     - The handle word is read and its half selected by slot[0].
-   * - S7
-     - 7
-     - The result is written to the result queue, and the slot goes back to the slot map.
+     - The handle word is read and its half selected by slot[0]. The slot is freed, and the
+       result goes into the port register at edge 7 or into the result queue.
 
-A first-row match is therefore presented on the result port from edge 8 after acceptance. This
-leaves two cycles of the ten-cycle latency budget for later pipeline registers. Each further
-row adds one cycle.
+A first-row hit is therefore on the result port from edge 7 and leaves at edge 8, which
+gives *L* = 8 against the limit of ten. Each further row adds one cycle.
 
-The issue engine has three places, and keeps up to three requests between S2 and S4. A
-request reads ``scan`` when the engine takes it, and from then on its next row address is held
-in a register, so S2 only chooses a request and drives the wire. Rows are issued in turn,
-oldest first. Three is the depth from S2 to S4, so a request's second row comes up for issue
-just after the S4 result of its first row has been registered. A first-row hit then costs one
-read slot, and with one request per cycle all eight entries of each read are useful. A lone
-request issues its rows on consecutive cycles, and a hit cancels the rows already issued
-behind it. Cancelled rows do not count as scanned.
+Admission and issue
+^^^^^^^^^^^^^^^^^^^
 
-The result queue has eight entries, and the issue engine takes a credit with each request. The
-credit comes back when the result leaves the port, eight cycles later at the earliest, so
-eight credits keep one request per cycle going.
+The issue engine has an admission register and four scan slots. A slot holds its request, its
+bound and the last row it issued, and reads the link of its segment a cycle before it needs
+it, so S2b only chooses a row and drives it. First rows go ahead of further rows, so that
+requests that hit at once use one read each. Among first rows, those already in a slot go
+before the admitted request, and among each kind the oldest request goes first. A lone
+request issues its rows on consecutive cycles. The read register, S3 and S4 hold at most three
+rows. When a request finishes or is sent back to scan, its rows in the read register and S3
+and an issue of the same cycle are cancelled, and cancelled rows do not count as scanned.
+
+Every row must be read by an older request of the ring before a younger one reads it (the
+first-row rule). At issue this is enforced only against older requests whose first-row
+outcome is already known, by holding a first row until their last issued row has reached it.
+For the other older requests, S4 checks that each has been through the row and sends the
+younger request back to scan if one has not.
+
+A request admitted behind an older request of its ring whose first-row outcome is still open
+would read the same first row, and with in-order hits it would only find the place that the
+older one takes. We therefore start it one place after the claim of the youngest such
+request, that is after the place which that request is expected to take. S4 sends it back to
+scan if ``scan`` has not reached that place. Without this, one ring with in-order hits ran at
+about 0.5 requests per cycle. A claim on the last place of the tail segment has no successor
+yet, and the request then starts at ``scan``. A request sent back when ``scan`` has passed its
+bound finishes with a miss.
+
+Select and result
+^^^^^^^^^^^^^^^^^
+
+A hit clears its valid bit from a register one cycle after S4, so the holes of the two
+previous hits are not yet in the bits read in S3. S4 removes them through a bypass. S4 moves
+``scan`` only when its row is the row at ``scan``, over the holes up to the first live entry
+other than the hit, and never past the request's bound, because entries at or beyond the bound
+may still be on their way through A2. When the whole row is gone, ``scan`` moves to the next
+row or segment, or marks the end of the tail segment.
+
+The handle store is read straight from S4 for the first matching lane, before S4 knows whether
+the row counts, which at worst costs an unused read. The slot is freed after the handle read.
+A request takes a credit at admission and gives it back when its result leaves the port. The
+port register and the seven-entry queue behind it give eight credits, and a credit is held
+from edge 2 to edge 8 at the least, so eight keep one request per cycle going.
+
+The hit decrement of ``count`` is applied one cycle after the hit and shares one adder with
+the append increment. Counter events go to ``umq_csr`` from registers, one cycle after A1 or
+S4.
 
 Squeeze
 ~~~~~~~
 
-The squeeze works on one ring at a time. It runs while the number of free segments is below
-the squeeze threshold, and always while an arrival waits for a segment or a ring is being
-flushed. It takes read slots that S2 leaves free, and every fourth read slot while an arrival
-waits for a segment.
+The squeeze works on one ring at a time. It is wanted while the number of free segments is
+below the squeeze threshold, and always while an arrival waits for a segment. A ring is a
+candidate when
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 14 76
+   ``segments`` x 16 - ``count`` - offset of ``scan`` - unused places of the tail segment >= 16
 
-   * - Stage
-     - Cycle
-     - Work
-   * - Q0
-     - 0
-     - A ring with holes between ``scan`` and its tail segment is chosen within the limits of
-       rule 5, and its record is read through the squeeze port. Source and destination start
-       at ``copy`` or ``scan``, whichever is later.
-   * - Q1
-     - 1 or later
-     - In a free read slot the source row address is driven onto the eight banks, through the
-       same row address register as S2.
-   * - Q2
-     - next
-     - The row and its valid bits arrive, and the valid entries are packed towards lane 0 in
-       their order.
-   * - Q3
-     - next
-     - The packed words are rotated onto the destination offset and go into the per-bank
-       write buffers (two entries per bank). The source valid bits are cleared.
-   * - Q4
-     - from next
-     - Each buffer drains into its bank in a cycle when the append does not write that bank,
-       and the destination valid bit is set with the write. A source segment left with no
-       valid entry behind the destination is unlinked and returned to the free map, and
-       ``copy`` is written back.
+that is, when it holds at least a segment's worth of holes after ``scan``. The holes may lie
+in the tail segment, where a pass frees nothing. A ring whose request is at the queue head is
+not chosen, except while an arrival waits. Candidates are taken in turn from the ring after
+the last one worked on, and a flush goes first.
 
-The rotation is the longest path of the squeeze, which is why it is split over Q2 and Q3. The
-squeeze never enters the segment that ``tail`` points into, so appends never wait for it.
+A pass begins by taking ownership of its ring, which keeps requests of that ring at the queue
+head from being admitted. A normal pass gives up at once if a request of the ring is admitted
+or at the queue head. Otherwise the squeeze waits for two cycles with no request of the ring
+in the admission register or a slot, so that the valid-bit clear of the last hit has reached
+the valid map. It then copies the ring record and the ring's oldest waiting bound and sets up
+the pass.
 
-Disabling a ring flushes it. Once no transfer of the ring accepted before the disable is left
-in A0 to A2, the request queue or S2 to S4, the squeeze walks the ring from ``head`` to
-``tail``. It returns the slot of each valid entry, one per cycle, clears the valid bits,
-returns its segments, and resets the record except ``next_sequence``. The tail segment is
-included here, because no arrival of a disabled ring reaches A1.
+A pass starts at ``scan``, or at the resume point when that lies after ``scan``. The resume
+point is where the last pass on the ring stopped, with its destination and its source, and
+between the two there are only holes. It is dropped when a hit opens a hole before it, when
+the head segment retires, and when the ring empties or is flushed. The region of a pass ends
+at the tail segment or at the segment of the oldest waiting bound, whichever comes first, so
+appends never wait for the squeeze and no entry is moved in front of a request that must not
+see it. A ring with fewer than two segments, or with ``scan`` at the end of its tail segment,
+gets no pass.
+
+The walk moves one source row every two cycles, because the valid bits of a row are read a
+cycle before the row is moved, which keeps the valid map out of the grant path. A row with no
+valid entry is passed without a read. Any other row needs a read slot and room in the write
+buffers of the banks that it will write. The read goes through the read register like an S2b
+row. When the words reach the S4 position, the valid entries are packed in order, rotated
+onto the destination offset and put into per-bank write buffers of two entries each. A buffer
+drains into its bank in a cycle when A2 does not write that bank. The valid bits move one
+cycle after the read is granted, which is before the data reaches the bank, and this is safe
+only because no request of the ring is admitted until the buffers have drained.
+
+When both rows of a source segment have been moved while the destination is still in an
+earlier segment, the source segment is unlinked and returned. Its sequence number passes to
+the segment after it, as described under Sequence numbers. The record takes the new numbering
+with the unlink, and the link table and the waiting bounds one cycle later. The walk skips
+that cycle, because it would read a link not yet renumbered.
+
+A normal pass yields at the next row when a request of its ring reaches the queue head. A pass
+that starts while an arrival waits for a segment (an urgent pass) holds that request instead,
+until the pass has freed a segment or the arrival has gone in, and from then on yields like a
+normal pass. While its arrival waits, an urgent pass also gets the read slot every fourth
+cycle, and apart from that the squeeze takes only read slots that the scan leaves free. If an
+urgent pass ends without freeing a segment, its ring rests for 64 cycles, in which it is
+neither held nor chosen while a request of it is at the queue head. Otherwise its requests
+would pass one at a time while no segment comes back.
+
+A pass ends at its region end, when it yields, or when a flush of its ring starts. It waits
+until its rows in flight have been written and its buffers have drained, writes the resume
+point and releases the ring. A pass that moved nothing and did not resume sets ``scan`` to
+where it stopped, so later requests skip those holes.
+
+Flush
+~~~~~
+
+Disabling a ring flushes it, and ``flush_busy`` rises the cycle after the enable falls. The
+flush starts once no request of the ring accepted while it was enabled is queued or in flight,
+and no arrival of the ring is between its port register and the bank write. It walks the ring
+from ``head`` a row at a time, with the read slot every fourth cycle. The slots of the valid
+entries of each row are freed one per cycle, and the next row waits until they have all been
+freed. The valid bits are cleared, each segment is returned after its second row, and at the
+end the record is reset except ``next_sequence``. The tail segment is included here, because
+no arrival of a disabled ring reaches A1.
 
 Example
 ~~~~~~~
@@ -323,41 +389,49 @@ Arrival *y* of ring 3 is accepted at edge 9, and arrival *x* of ring 3 and reque
    :header-rows: 1
    :widths: 10 30 30 30
 
-   * - Edge
+   * - Cycle
      - *y*
      - *x*
      - *q*
    * - 9
-     - A0
+     - A1, record written at edge 10
      -
      -
    * - 10
+     - A2, entry written and valid bit set at edge 11
      - A1, record written at edge 11
-     - A0
-     - S0
+     - S1, bound includes *y* but not *x*
    * - 11
-     - A2, entry written and valid bit set at edge 12
-     - A1, record written at edge 12
-     - S1, snapshot includes *y* but not *x*, taken for issue
-   * - 12
      -
      - A2
-     - S2
+     - S2a
+   * - 12
+     -
+     -
+     - S2b, read register loaded at edge 13
    * - 13
      -
      -
-     - S3, row read at edge 13 holds *y*
+     - Banks sample the row at edge 14
    * - 14
      -
      -
+     - S3, the row holds *y*
+   * - 15
+     -
+     -
      - S4, *y* picked if it matches
-   * - 18
+   * - 16
      -
      -
-     - ``res_valid`` high
+     - S5, result register loaded at edge 17
+   * - 17
+     -
+     -
+     - ``res_valid`` high, taken at edge 18
 
-The request sees *y* and not *x*, as rule 1 requires, and the row that it reads was written a
-cycle earlier.
+The request sees *y* and not *x*, as rule 1 requires, and the row that it reads was written
+three edges earlier.
 
 Ordering rules and interlocks
 -----------------------------
@@ -366,47 +440,80 @@ The pipeline model checks these rules, and the bench tests them.
 
 1. A request sees exactly the arrivals of its ring accepted at earlier edges. An arrival
    accepted at the same edge is ordered after the request. This holds because S1 reads the
-   record before the A1 write of a same-edge arrival, and the first row is read at least one
-   cycle after the entry write of each arrival that the request must see.
-2. The result is the oldest valid matching entry between ``scan`` and the tail snapshot, or a
-   miss. No entry is returned twice, and none is lost.
+   record before the A1 write of a same-edge arrival, and the first row is sampled at edge 4,
+   three edges after the bank write of an arrival accepted at the edge before the request.
+2. The result is the oldest valid matching entry between the request's start and its bound,
+   or a miss. No entry is returned twice, and none is lost.
 3. Requests of one ring may be accepted on consecutive cycles. Every row is read by an older
-   request of the ring before a younger one reads it, and S4 reads the valid bits in its own
-   cycle with a bypass of the hole made in the cycle before. A younger request therefore
-   cannot take an entry that an older one matches.
-4. A segment leaves a ring once ``scan`` and the first row of every issued request of that ring
-   lie beyond it, so no scan reads a segment that another ring owns. A request counts as issued
-   from the cycle in which the issue engine takes it and it reads ``scan``. A waiting request
-   holds nothing, because it reads ``scan`` only then and its bound is a (sequence, offset)
-   position. The last segment of an empty ring is released only by the append port's
-   record write, in a cycle when A1 is idle and no arrival of that ring is in A0 to A2. Until
-   then the ring keeps that one segment, and an arrival that comes first simply continues in
-   it. When a hit and an append change the ``count`` of one ring in the same cycle, both go
-   through one adder.
-5. The squeeze never works on a ring that has a request between S2 and S4. It may work on a
-   ring whose requests are only waiting, but only on segments before the one that holds the
-   oldest waiting tail snapshot, so it never moves an entry in front of a request that must not
-   see it. It fills only holes at or after ``scan``. Before a request of a ring under squeeze
-   is issued, the squeeze stops at a row boundary and its write buffers drain. That wait counts
-   as contention.
-6. The append has priority on the bank write ports. A squeeze buffer waits at most ``RINGS``
+   request of the ring before a younger one reads it, through the issue check and the S4 check
+   described under Admission and issue, and S4 applies the holes of the two previous hits. A
+   younger request therefore cannot take an entry that an older one matches.
+4. A request admitted behind an older one whose first-row outcome is open starts one place
+   after that request's claim, and S4 sends it back to scan if ``scan`` has not reached that
+   place.
+5. The head segment retires once the ring has more than one segment, ``scan`` lies beyond it,
+   no admitted request started in it, the squeeze does not own the ring and no flush is
+   running. A waiting request holds nothing, because it reads ``scan`` only at admission and
+   its bound is a position.
+6. The last segment of an empty ring is released only when no arrival of the ring is in A1 or
+   A2, no request of it is at the queue head, admitted or in a slot, and no squeeze or flush
+   works on it. Until then the ring keeps that segment, and an arrival that comes first simply
+   continues in it.
+7. The squeeze never works on a ring with a request admitted or in a slot, and no request of
+   a ring that the squeeze owns is admitted. It works only on segments before the tail segment
+   and before the segment of the oldest waiting bound, and it fills only places at or after
+   ``scan``.
+8. The append has priority on the bank write ports. A squeeze buffer waits at most ``RINGS``
    cycles for its bank, because consecutive appends to one ring step through the banks.
-7. Arrivals wait (``arr_ready`` low) only while the global reserve of three segments or three
+9. Arrivals wait (``arr_ready`` low) only while the global reserve of three segments or three
    slots is not free. An arrival for a ring number at or above ``RINGS``, or for a disabled
    ring, is accepted, dropped and counted, and a request for such a ring returns a miss.
-8. The issue engine takes a request only when the result queue has a free credit, so a result
-   port held off by ``res_ready`` stalls issue and loses nothing.
-9. ``next_sequence`` survives the ring emptying and a disable flush, and only a ``clk`` reset
-   clears it. A segment linked after the ring has emptied therefore continues the sequence, and
-   a request still waiting with an older snapshot cannot take a message that arrived after it.
-10. A request's first row is issued only after every older request of the same ring in flight
-    has finished or has already issued that row. Without this, a younger request that reads
-    ``scan`` after it has advanced could read the next row before the older request does.
-11. While an arrival waits for a segment, the issue engine stops issuing new requests of the
-    ring chosen for squeezing and lets its issued requests finish. It resumes once a segment
-    is freed, or once the squeeze finds that none can be freed on that ring. Otherwise a steady
-    stream of requests to one ring would keep the squeeze out under rule 5 and stop all
-    arrivals.
+10. A request is admitted only with a free result credit, so a result port held off by
+    ``res_ready`` stalls admission and loses nothing.
+11. The sequence numbers of a ring stay consecutive, every waiting bound lies within them or at
+    ``next_sequence``, and ``next_sequence`` survives the ring emptying and a flush.
+12. An urgent pass holds new requests of its ring until it has freed a segment or the arrival
+    has gone in, and a ring whose urgent pass freed nothing rests for 64 cycles.
+
+Segment release
+~~~~~~~~~~~~~~~
+
+Retirement (rule 5) is chosen one cycle ahead and carried out in the next cycle, which is safe
+because ``scan`` only moves on and neither an admission nor a squeeze that starts in between
+touches the head. At most one segment retires per cycle, lowest ring first, and the ring just
+retired sits out the next choice. One cycle later every waiting bound of the ring that lies
+before the new head is raised to the head's first position. Such a request can only miss, so
+this changes no result.
+
+The release of an empty ring's last segment (rule 6) is also chosen one cycle ahead, lowest
+ring first, and an arrival in A1 or a request that reaches the queue head in the meantime
+cancels it. ``next_sequence`` is kept, and one cycle later every waiting bound of the ring is
+raised to {``next_sequence``, 0}.
+
+The squeeze returns the segments that it unlinks and the flush returns every segment of its
+ring. The free map takes up to three returns per cycle (retirement, release, and squeeze or
+flush), and they count for ``arr_ready`` one cycle later.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+Each segment gets the ring's ``next_sequence`` when it is linked, and the counter then
+increments. A 7-bit serial compare is correct only while the positions compared lie less than
+64 segments apart. Without care, an old message held at the head while the squeeze unlinks
+segment after segment behind it lets the tail's number run away from the head's, and a
+request that waits while its ring is consumed past its bound compares the wrong way.
+
+We keep the numbers close in two ways. When the squeeze unlinks a segment, every later link
+entry of the ring is renumbered one down, ``next_sequence`` decrements, and the waiting bounds
+of the ring move down by one segment. The bounds can all move, because the squeeze stops
+before the oldest of them. The live numbers of a ring are then consecutive and span no more
+than its segment count, which stays below 64. Retirement and release raise every waiting
+bound that falls behind the ring's start. A link entry of a free segment may be renumbered
+too, which is harmless because it is rewritten before it is read.
+
+``next_sequence`` survives the ring emptying and a disable flush, and only a ``clk`` reset
+clears it. A segment linked after the ring has emptied therefore continues the sequence, and
+a request still waiting with an older bound cannot take a message that arrived after it.
 
 Contention
 ~~~~~~~~~~
@@ -425,106 +532,160 @@ Where two operations can meet on one resource, the outcome is as follows.
      - The request comes first (rule 1).
    * - One ring
      - Two requests
-     - The older one reads each row first and takes the older match (rules 3 and 10).
+     - The older one reads each row first and takes the older match (rules 3 and 4).
    * - One ring
      - Request and squeeze
-     - The squeeze yields at a row boundary (rule 5). While an arrival waits for a segment,
-       new requests of the squeezed ring wait instead (rule 11).
+     - A request at the queue head waits while the squeeze owns its ring. A normal pass yields
+       at the next row and an urgent pass holds the request (rules 7 and 12).
    * - One ring
      - Append and squeeze
-     - They work in different segments, and neither waits.
+     - They work in different segments, and neither waits. A link and an unlink in one cycle
+       leave ``next_sequence`` unchanged.
    * - One ring
-     - Append and release of the last segment
-     - The release waits for the append (rule 4).
-   * - One ring, ``count``
-     - Hit and append in one cycle
-     - One adder applies both.
+     - Append or request and release of the last segment
+     - The release waits, and an arrival in A1 or a request reaching the queue head cancels a
+       release already chosen (rule 6).
+   * - One ring
+     - Retirement and admitted request or squeeze
+     - The head does not retire while an admitted request started in it or the squeeze owns
+       the ring (rule 5).
+   * - One ring record
+     - Several writers in one cycle
+     - All are merged into one write. ``count`` takes the hit and the append through one
+       adder, and ``segments`` takes a link and a retirement or unlink the same way.
+   * - Waiting bound
+     - Renumbering, raise after retirement, raise after release
+     - At most one applies in a cycle, in that order of priority. A request pushed in the
+       cycle of the event has already read the new record and is left alone.
    * - One entry
      - Append write and scan read
-     - The read comes at least one cycle after the write that it must see. A read at the same
-       edge as a write returns the old word, but that entry belongs to a later arrival and lies
-       outside the request's bounds.
+     - The read comes at least three edges after the write that it must see. A read at the
+       same edge as a write returns the old word, but that entry belongs to a later arrival and
+       lies outside the request's bound.
    * - One entry
      - Hit and squeeze move
-     - Excluded by rule 5.
+     - Excluded by rule 7.
    * - One valid bit
      - Set, clear
-     - Rules 1, 4 and 5 leave at most one writer per bit in a cycle. S4 sees the clear made in
-       the previous cycle through the bypass.
+     - Rules 1, 6 and 7 leave at most one writer per bit in a cycle. S4 sees the clears of the
+       two previous hits through its bypass.
    * - One segment
-     - Pop and release
-     - A segment is either owned or free, so both cannot apply to one segment. A release is
-       seen by the prefetch in the next cycle. Which free segment is popped is not specified.
+     - Pop and return
+     - A segment is either owned or free, so both cannot apply to one segment. The prefetch
+       refills from the lowest free segment, and a return is seen one cycle later.
+   * - Link entry
+     - Append link, squeeze link, renumbering
+     - The append and the squeeze never write the same entry. A write in the cycle of a
+       renumbering takes precedence over it, because it already carries the new numbering.
    * - One slot
      - Take and return
-     - A slot returns in S7, after its handle has been read, so a new arrival cannot overwrite
-       a handle still to be returned. Which free slot is taken is not specified.
+     - A slot returns in S5, after its handle has been read, so a new arrival cannot overwrite
+       a handle still to be returned. Hits and the flush free slots through two ports, and the
+       search takes the lowest free slot of the lowest group with one.
    * - Bank read port
-     - S2 and squeeze
-     - S2 first. The squeeze takes free slots, and every fourth slot while an arrival waits.
+     - S2b and squeeze
+     - The scan first. The squeeze takes free slots, and every fourth slot during a flush or
+       an urgent pass whose arrival still waits.
    * - Bank write port
      - Append and squeeze buffer
-     - The append first (rule 6).
+     - The append first (rule 8).
    * - Handle store word
-     - A2 write and S6 read of the other half
+     - A2 write and S5 read of the other half
      - Separate ports. The read returns the old word, and its half is unchanged.
    * - Counter register
      - Event and clearing write in one cycle
-     - The event may or may not be counted.
+     - The clearing write wins and the event is not counted, which the interface allows.
    * - ``RING_CTRL`` enable
      - Write and transfers of that ring
-     - Transfers accepted while the write is in flight may see either value.
+     - An arrival sees the enable at its acceptance and a request in S1. Transfers accepted
+       while the write is in flight may see either value.
    * - ``CONFIG``
      - Write and squeeze decision
      - The new threshold applies from the next cycle.
 
-Open item
-~~~~~~~~~
+Register ring and counters
+--------------------------
 
-Segment sequences are 7 bits wide and compared as serial numbers, which is correct only while
-the positions compared lie less than 64 segments apart. Two cases break this. A ring's head
-segment can stay, held by an old unmatched message, while more than 63 later segments are
-linked behind it (and unlinked again by the squeeze). A request can wait while more than 63
-segments are linked to its ring. In both cases a bound compares the wrong way and a request can
-skip messages or see later ones. This is not fixed yet, and the bench run ``test=seqwrap``
-reproduces it.
+The ring node registers flits at the pins and tracks them four to a frame. A request frame
+with hop count 0 is collected and handed to the bridge as an access. Every other frame goes
+through a four-flit buffer to the output, with the hop count of a request decreased by one,
+and the response is sent when that buffer is empty. A register read or write takes 10
+``ring_clk`` cycles from its flit 0 in to response flit 0 out, and a forwarded frame takes 2
+cycles. On the ``clk`` side, ``umq_csr`` decodes an access in the cycle after
+``access_valid`` and raises ``access_done`` two cycles after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Behaviour
+   * - Request for this node while the node is busy
+     - Dropped, neither answered nor forwarded
+   * - ``ring_in_valid`` falls in the middle of a frame
+     - The frame is abandoned. If it was being forwarded, it leaves truncated.
+   * - First frame after a ring reset
+     - Accepted only after one idle input cycle, because the input register resets to valid
+   * - Completion and a low ready seen in the same ring cycle
+     - The response is done
+   * - Response data
+     - Read data, or the written data for a write. Error responses carry 0.
+   * - Write of 1 to ``RING_CTRL`` while that ring's flush is busy
+     - Error. Bits above bit 0 of a ``RING_CTRL`` write are ignored.
+   * - Address decode
+     - Page 0 maps indices 0 to 4, and pages 1 to 5 map indices below ``RINGS``. Every other
+       address, including any with index bits [7:5] set, is unmapped.
+
+Each ring's three counters sit behind one clock gate, which opens for every event of that
+ring, dropped and invalid ones included, and for a write that clears one of them.
 
 Size
 ----
 
-The sizing parameter is ``RINGS``, from 16 to 32. Each ring costs about 700 cells for its
-record, its enable and three 32-bit counters (arrivals, hits, misses). The estimate at 24
-rings is below.
+The sizing parameter is ``RINGS``, from 16 to 32, and we set it to 16. The first estimate was
+about 50,000 placed instances with about 10,000 flops. The full flow at the SS corner in
+``func`` mode gives the following.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
-   * - Part
-     - Cells
-   * - Append, slot map and segment allocator
-     - 6,500
-   * - Ring records and segment table
-     - 7,500
-   * - Valid map
-     - 5,000
-   * - Scan, compare lanes, select and result
-     - 8,500
-   * - Squeeze
-     - 9,000
-   * - Configuration, counters, ring node and bridge
-     - 9,500
-   * - Buffers, clock tree and hold repair
-     - 4,000
-   * - Total
-     - about 50,000
+   * - Figure
+     - ``RINGS`` = 16
+     - ``RINGS`` = 24
+   * - Cells after synthesis
+     - about 97,000
+     - about 93,000
+   * - Standard cells after placement and repair, without taps and fill
+     - 92,941
+     - 102,165
+   * - Cell area
+     - 12,628 um2
+     -
+   * - Flops
+     - 12,101
+     -
+   * - Scan flops
+     - 12,096
+     -
+   * - Flops on ``ring_clk``
+     - 167
+     -
+   * - SLVT share of the instances
+     - 18.5%
+     -
+   * - Utilization of the 194.4 x 162.0 um core
+     - 51.4%
+     -
+   * - Placed WNS and TNS at SS
+     - +0.9 ps, 0
+     -
 
-About 10,000 of these cells are flops, most of them in the valid and slot maps, the ring
-records, the counters and the queues. Moving ``RINGS`` across its range changes the total by
-about 5,600 cells either way. After the first synthesis, ``RINGS`` is set to the value that
-comes nearest 50,000 placed instances (standard cells after placement and repair, without tap
-and filler cells). Nothing is added to reach a size, and the rates do not depend on
-``RINGS``.
+The 24-ring figures come from the first placement, on an earlier revision of the RTL.
+``RINGS`` = 16 is the lowest value in the range and comes nearest 50,000, but the estimate is
+not met. The count is dominated by per-entry logic that does not scale with ``RINGS``, in the
+valid map, the slot map, the segment table, the scan and the squeeze. Nothing is added to
+reach a size, and the rates do not depend on ``RINGS``.
 
 Floorplan
 ---------
@@ -532,86 +693,72 @@ Floorplan
 Die
 ~~~
 
+The core is 194.4 x 162.0 um (3,600 sites by 600 rows, 1.2:1) inside a 2.16 um margin, which
+gives a die of 198.72 x 166.32 um. It was sized for 50% utilization at the measured cell
+area, and the placement at 16 rings lands at 51.4%.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - Item
      - Area
-   * - 10,000 scan flops at 0.36 um2 (``SDFHx1``)
-     - 3,600 um2
-   * - 40,000 other cells at 0.09 um2
-     - 3,600 um2
+   * - Standard cells after placement and repair, 16 rings
+     - 12,628 um2
    * - 12 macros at 8.36 x 33.6 um (LEF outline)
      - 3,371 um2
-   * - Total
-     - 10,571 um2
-   * - Core at 50% utilization
-     - 21,142 um2
+   * - Core
+     - 31,493 um2
+   * - Utilization with tap cells
+     - 51.4%
 
-At 1.2:1 this gives a core of about 159 x 133 um. The outline is fixed at RTL freeze from the
-placed cell area. Note that the macro's Liberty area (275.2 um2) is smaller than its LEF
-outline, and the floorplan uses the outline.
+The outline is fixed at RTL freeze, which has not been declared yet. Note that the macro's
+Liberty area (275.2 um2) is smaller than its LEF outline, and the floorplan uses the outline.
 
-Regions
-~~~~~~~
+Macros
+~~~~~~
 
-The twelve macros form one band across the middle of the core, two rows of six between
-y = 30 um and y = 102 um. The macro has all its signal pins on one long edge, so the macros are
-set in facing pairs, one of them mirrored, with their pins on a common channel of about 12 um.
-A pair is then 28.7 um wide. The compare lane and the write mux of each bank are placed in its
-channel, next to the read data. The rows are oriented so that the read data pins, which sit at
-one end of the macro, face the middle of the band where the lanes are. The clock and enable
-pins are then at the outer ends of the band.
+The twelve macros form one band across the middle of the core, in two rows of six. The macro
+has all its signal pins on one long edge, so the macros are set in facing pairs, one of them
+mirrored, with their pins on a common channel of 12 um. A pair is then 28.7 um wide, and the
+pairs are 14 um apart. The rows are 4.2 um apart, less than two halos and a cell row, and are
+oriented so that the read data pins, which sit at one end of the macro, face the middle of the
+band. Macros carry a 2 um halo. Standard cells are placed without region constraints.
 
 .. code-block:: text
 
-   y=133 +-----------------------------------------------------------------------+
-         |  requests, issue engine, ring records, valid map                      |
-   y=102 |           +----+--+----+          +----+--+----+    +----+--+----+    |
-         | arrivals  | E2 |  | E3 |  select  | E6 |  | E7 |    | H2 |  | H3 |    | results
-         |           +----+  +----+   and    +----+  +----+    +----+  +----+    |
-         | append    | E0 |  | E1 |  squeeze | E4 |  | E5 |    | H0 |  | H1 |    |
-   y=30  |           +----+--+----+          +----+--+----+    +----+--+----+    |
-         |  free for the ECO                  clock  ring node, bridge, counters |
-   y=0   +-----------------------------------------------------------------------+
-         x=0         20           49         69           97   110         139  159
+   y=166.3 +------------------------------------------------------------------------+
+           |                             requests                                   |
+   y=118.9 |            +----+--+----+    +----+--+----+    +----+--+----+          |
+           | arrivals   | E1 |  | E3 |    | E5 |  | E7 |    | H1 |  | H3 |          | results
+           |            +----+  +----+    +----+  +----+    +----+  +----+          |
+           |            | E0 |  | E2 |    | E4 |  | E6 |    | H0 |  | H2 |          |
+   y=47.5  |            +----+--+----+    +----+--+----+    +----+--+----+          |
+           |                                      clock, ring and scan pins         |
+   y=0     +------------------------------------------------------------------------+
+           x=0         42.3       71.0   85.0      113.7   127.7      156.4     198.7
+
+The extents below are in die coordinates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 54
+   :widths: 26 30 44
 
-   * - Region
+   * - Pair
      - Extent (um)
-     - Contents
-   * - West band
-     - x 0 to 20
-     - Arrival registers, append path, slot map, segment allocator
+     - Macros, lower row and upper row
    * - Entry pair A
-     - x 20 to 49
-     - Banks 0 and 1 (lower row), 2 and 3 (upper row), their lanes in the channel
-   * - Centre gap
-     - x 49 to 69
-     - Oldest-match select and the squeeze network, between the two entry pairs
+     - x 42.3 to 71.0
+     - Banks 0 and 2, banks 1 and 3
    * - Entry pair B
-     - x 69 to 97
-     - Banks 4 and 5 (lower row), 6 and 7 (upper row)
+     - x 85.0 to 113.7
+     - Banks 4 and 6, banks 5 and 7
    * - Handle pair
-     - x 110 to 139
-     - Handle macros 0 and 1 (lower row), 2 and 3 (upper row)
-   * - East band
-     - x 139 to 159
-     - Result queue and result registers
-   * - North band
-     - y 102 to 133
-     - Request registers, issue engine, valid map, ring records at the north-west corner,
-       where both the append path and the issue engine reach them
-   * - South band
-     - y 0 to 30
-     - Ring node, bridge, counters and configuration east of the clock entry
-
-Macros carry a 2 um halo. If global routing overflows at the mouths of the channels, the
-channels get soft placement blockages.
+     - x 127.7 to 156.4
+     - Handle macros 0 and 2, 1 and 3
+   * - Rows
+     - y 47.5 to 81.1 and 85.3 to 118.9
+     -
 
 .. list-table:: Macro orientation
    :header-rows: 1
@@ -633,6 +780,9 @@ channels get soft placement blockages.
      - ``MX``
      - West edge, read data at the top
 
+If global routing overflows at the mouths of the channels, the channels will get soft
+placement blockages.
+
 Pins
 ~~~~
 
@@ -649,40 +799,41 @@ Signal pins are on M4 on the west and east edges and on M5 on the north and sout
    * - West
      - ``arr_*``
      - 93
-     - 133 um
+     - 166.3 um
    * - North
      - ``req_*``
      - 100
-     - 159 um
+     - 198.7 um
    * - East
      - ``res_*``
      - 97
-     - 133 um
+     - 166.3 um
    * - South
      - Clocks and resets, ``ring_in_*``, ``ring_out_*``, ``scan_*``
      - 55
-     - 159 um
+     - 198.7 um
 
 The clock pin sits at the middle of the south edge, and the other south pins lie east of it.
-The western half of the south edge and the south band below entry pair A are kept for the ECO
-that moves the 97 result pins there, so that they and their wires find room without moving
-the macros.
+The western half of the south edge is kept free for the ECO that moves the 97 result pins
+there.
 
 Power grid
 ~~~~~~~~~~
 
-The standard cell rows get M1 and M2 rails. Straps on M5 (vertical) and M6 (horizontal) carry
-the current across the core, and a mesh on M8 and M9 carries the block's supply pins. M7 is a
-signal layer, so it is used for power only in short joins where the M6 straps meet the M8
-mesh. The macro brings VDD and VSS out as horizontal M4 stripes over its full width, and the
-M5 straps that cross the macro band connect to them. Signal routing uses M2 to M7.
+The standard cell rows get M1 and M2 rails. Straps on M5 (vertical) and M6 (horizontal), at a
+5.4 um pitch, carry the current across the core. M7 is a signal layer, and it carries only
+narrow stripes at a 10.8 um pitch that join M6 to the mesh on M8 and M9, which carries the
+block's supply pins. The macro brings VDD and VSS out as horizontal M4 stripes over its full
+width, and M5 straps at a 2.7 um pitch cross each macro and meet the core's M6. Signal routing
+uses M2 to M7.
 
-The strap pitch and width are derived from the static drop limit of 2% per rail, with 2.0 mW
-per macro (24 mW for all twelve) and the logic power taken with the activity of the sustained
-workload run. The macro's Liberty view charges 1.345 pJ per edge on both clock pins, about
-5 mW at 900 MHz, and the sign-off power figure adds ``power.macro_mw`` to whatever Liberty
-states. Power is therefore taken on a run-time copy of the macro view without its power tables,
-with ``power.macro_mw`` set to 2.0.
+The grid must hold the static drop within 2% per rail, with 2.0 mW per macro
+(24 mW for all twelve) and the logic power taken with the activity of the sustained workload
+run. The macro's Liberty view charges 1.345 pJ per edge on both clock pins, about 5 mW at
+900 MHz, and the sign-off power figure adds ``power.macro_mw`` to whatever Liberty states.
+Power is therefore taken on a run-time copy of the macro view without its power tables, with
+``power.macro_mw`` set to 2.0. This configuration is in place, and the power and IR runs come
+after routing.
 
 Clocks and resets
 -----------------
@@ -742,10 +893,17 @@ ignored and no hold check. A qualified bus launched with its qualifier has then 
 the second synchronizer stage passes the qualifier, because that takes at least one receiving
 period and both periods are at least 1,111 ps.
 
-The ready level is low while the ``clk`` logic is in reset, and it rises only once the ``clk``
-side has seen the request low after its reset. While it is low, the ring node answers
-accesses to this block with an error status and drops its request. An access is therefore either
-done before a ``clk`` reset or answered with an error, and never performed after it.
+The ready level is low while the ``clk`` logic is in reset, and for 12 ``clk`` cycles after
+it. The ring side can still raise a request up to two ``ring_clk`` cycles after ready has
+fallen, and the request synchronizer takes two more ``clk`` cycles to show it. The hold makes
+sure that such a request is seen as up and refused, not taken as a new access after the
+reset. Ready then rises once the ``clk`` side sees the request low, and it reaches the ring
+side at most four ``ring_clk`` cycles after ``clk`` edge 8. While ready is low, the node
+answers accesses to this block with an error status, and the bridge drops its request in the
+same cycle as the node. An access is therefore either done before a ``clk`` reset or answered
+with an error, and never performed after it. The bridge's response registers take no reset,
+because the ring side can still see the acknowledge for two ``ring_clk`` cycles after a
+``clk`` reset has cleared it.
 
 Clock tree
 ~~~~~~~~~~
@@ -776,17 +934,21 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each goes through ``umq_reset_sync`` in
 its own domain, and the logic behind it is reset synchronously, because no ASAP7 scan flop has
-an asynchronous reset. The edges at which each ready output falls and rises are given in the
-Resets section of :doc:`Madura-UMQ interface <interface>`.
+an asynchronous reset. Pointers and data registers that are written before they are read take
+no reset. The edges at which each ready output falls and rises are given in the Resets
+section of :doc:`Madura-UMQ interface <interface>`.
 
 A ``clk`` reset alone empties all rings, including ``next_sequence``, frees all segments and
-slots, clears the counters, restores the configuration, and drops the request queue and the
-result queue. The ring node keeps forwarding frames during it and answers accesses to this
-block with an error status, as described above.
+slots, clears the counters, restores the configuration, and drops the request queue, the
+scan slots and the result queue. After it, a counter holds ``arr_ready`` and ``req_ready`` low
+until the segment prefetch and the slot queue are full, and both rise after edge 8. The ring
+node keeps forwarding frames during the reset and answers accesses to this block with an
+error status, as described above.
 
 A ``ring_clk`` reset alone drops the frame being received or sent and leaves queue traffic
-untouched. An access that the ``clk`` side is performing at that moment completes there, and
-the ``clk`` side finishes the handshake when it sees the request low, but no response is sent.
+untouched. The node then waits for one idle input cycle before it accepts a frame start. An
+access that the ``clk`` side is performing at that moment completes there, and the ``clk``
+side finishes the handshake when it sees the request low, but no response is sent.
 
 Modes and scan
 --------------
@@ -796,9 +958,11 @@ clocks run at their functional periods. In ``shift``, ``scan_en`` is held at 1 a
 run at 10 ns. The implementation flow uses a third constraint set with ``scan_en`` left free,
 so that shift paths are timed and get hold repair.
 
-Scan flops are inserted at synthesis and stitched into eight chains after placement. Chains
-0 to 6 hold the ``clk`` flops, split evenly, which gives about 1,430 flops per chain at 10,000
-flops. Chain 7 holds the ``ring_clk`` flops, a few hundred. The macros are not on the chains.
+Scan flops are inserted at synthesis and stitched into eight chains after placement, and the
+RTL ties ``scan_out`` to 0. Of the 12,101 flops, 12,096 are scan flops and 167 are on
+``ring_clk``. Chains 0 to 6 hold the ``clk`` scan flops, cut into seven strips of equal count
+from west to east, about 1,700 per chain. Chain 7 holds the ``ring_clk`` scan flops. The
+macros are not on the chains.
 
 Timing budget
 -------------
@@ -830,45 +994,46 @@ budget covers only the wire and setup, or clock-to-output and wire.
      - 1,111 - 580 - 33 = 498 ps
 
 The ECO keeps the request and ring budgets. Its result registers will have to sit close to
-the new pins in the south-west, which is why that region is left free.
+the new pins in the south-west, which is why the western half of the south edge is left
+without pins.
 
 Inside the block a stage has 1,111 - 33 = 1,078 ps before flop overheads and the 5% OCV
-derate. The tight stages are these.
+derate. The tight stages are kept short as follows, and the placed WNS at SS is +0.9 ps with
+a TNS of 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 22 78
 
    * - Stage
-     - Path
-     - Estimate
-   * - A1
-     - ``RINGS``:1 record read mux, bypass compare, 4-bit increment, boundary select, write
-       back
-     - 450 ps
+     - Path and how it is kept short
+   * - A1, S1
+     - ``RINGS``:1 record read from a one-hot select decoded in the port register, 4-bit
+       increment, boundary select, write back
+   * - S2a
+     - Predicted start and bound check of both candidate starts, computed in parallel with the
+       choice between them
+   * - Read register
+     - A whole cycle for the row address to reach all eight banks
    * - S3
      - Macro clock-to-output (218 ps, 240 ps with the 10% derate), wire to the lane, 52-bit
        masked compare
-     - 550 ps
-   * - S2
-     - Row address register to all eight banks, about 80 um away at most
-     - a cycle for the wire
-   * - Q2, Q3
-     - Packing and rotation of eight 64-bit words, split over two stages
-     - two cycles
+   * - S4
+     - Starts from registers, including the S4 view of the ring record read in S3
+   * - Squeeze
+     - Valid bits read a cycle ahead, so the row count and target banks are registered
+       before the rotation of eight 64-bit words
 
 Verification
 ------------
 
 Matching order under concurrent append, scan and squeeze is the main job of the block, so it
-is model-checked in Murphi before the RTL of those units is written. One model covers the
-messages (arrivals, requests, results and ring state) and treats a message that a state does
-not expect as an error. The other follows the A, S and Q pipelines cycle by cycle with the
-ring records, valid map, segment table and free map, and only the stalls and bypasses stated
-in this plan. Both run at the smallest size at which requests collide and check ownership,
-data, order and deadlock. ``make model`` runs them outside CI. The models, their sizes and
-what they leave out are described in :doc:`models`, and each counterexample becomes a bench
-test.
+is model-checked in Murphi. One model covers the messages (arrivals, requests, results and
+ring state) and treats a message that a state does not expect as an error. The other follows
+the A, S and Q pipelines cycle by cycle with the ring records, valid map, segment table and
+free map. Both run at the smallest size at which requests collide and check ownership, data,
+order and deadlock. ``make model`` runs them outside CI. The models, their sizes, what they
+leave out and the faults they found are described in :doc:`models`.
 
 The reference model is a transaction-level SystemVerilog package that follows the matching
 order of :doc:`Madura-UMQ interface <interface>`, and the scoreboard of the self-checking
@@ -883,16 +1048,17 @@ It matches results by ``res_id``. The bench run is selected with ``test=NAME``.
      - Cases
    * - ``test=ordering``
      - Same-edge arrival and request, a request queued behind a long scan, back-to-back
-       requests to one ring, a request for a ring under squeeze, a ring emptied while an
-       arrival for it is in flight (ping-pong), a request waiting while its ring empties and
-       refills
+       requests to one ring, younger requests while the first one moves to the next row, a
+       ring emptied while an arrival for it is in flight (ping-pong), a request waiting while
+       its ring empties and refills
    * - ``test=limits``
      - Segments and slots drained to the reserve with a matching request right behind the last
        accepted arrival, invalid and disabled rings, one ring holding most segments while
        others keep flowing, result back-pressure
    * - ``test=squeeze``
-     - Squeeze after in-order hits, free list empty with a long stream of missing requests,
-       steady requests to one ring while an arrival waits
+     - Squeeze after in-order hits, passes that resume, the squeeze stopping at the segment of
+       a waiting bound, free list empty with a long stream of missing requests, steady
+       requests to one ring while an arrival waits
    * - ``test=flush``
      - A loaded ring disabled, flushed, enabled again and given a first request
    * - ``test=reset_clk``
@@ -909,14 +1075,34 @@ It matches results by ``res_id``. The bench run is selected with ``test=NAME``.
    * - ``test=sustained_one_ring``
      - The same on one ring
    * - ``test=seqwrap``
-     - An old message held at the head while more than 63 segments pass behind it, and a
-       request waiting while more than 63 segments are linked to its ring (open item)
+     - Sixteen old messages hold the first segment of a ring while 136 segments pass behind
+       it, each arrival taken at once, then a new message and its request
    * - ``test=random``
      - Random traffic, resets and register accesses against the reference model
 
 The sustained runs measure over a window of at least 4,096 cycles. At one append per cycle the
 1,024 entries would run out within the first quarter of that window if segments were not
-returned, so the window proves that they are. The bench prints ``FIGURE appends_per_cycle`` and
-``FIGURE scan_entries_per_cycle`` from the workload runs, and ``FIGURE first_row_hit_cycles``
-and ``FIGURE row_step_cycles`` from the latency run. The workload run also gives the activity
-for power.
+returned, so the window proves that they are. The workload run also gives the activity for
+power. The bench reports these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run
+     - Result
+   * - ``first_row_hit_cycles``
+     - ``test=latency``
+     - 8
+   * - ``row_step_cycles``
+     - ``test=latency``
+     - 1
+   * - ``appends_per_cycle``
+     - ``test=workload``, ``test=sustained_one_ring``
+     - 1.000
+   * - ``scan_entries_per_cycle``
+     - ``test=workload``, ``test=sustained_one_ring``
+     - 8.000
+
+In the mutation runs the bench catches 29 of 30 and 20 of 20 mutants.
