@@ -98,6 +98,7 @@ module umq
   // Append
   logic                    arrival_valid;
   logic [RING_BITS-1:0]    arrival_ring;
+  logic [RINGS-1:0]        arrival_select;
   logic [SEGMENT_BITS-1:0] append_tail_segment;
   logic [3:0]              append_tail_offset;
   logic [SEQUENCE_BITS-1:0] append_next_sequence;
@@ -121,9 +122,9 @@ module umq
   logic [SCANS-1:0][SEGMENT_BITS-1:0]  slot_link_segment;
   logic [SCANS-1:0][SEGMENT_BITS-1:0]  slot_link_next;
   logic [SCANS-1:0][SEQUENCE_BITS-1:0] slot_link_sequence;
-  logic [SEGMENT_BITS-1:0]       hit_link_segment;
-  logic [SEGMENT_BITS-1:0]       hit_link_next;
-  logic [SEQUENCE_BITS-1:0]      hit_link_sequence;
+  logic [SEGMENT_BITS-1:0]       look_link_segment;
+  logic [SEGMENT_BITS-1:0]       look_link_next;
+  logic [SEQUENCE_BITS-1:0]      look_link_sequence;
   logic [SEGMENT_BITS-1:0]       claim_link_segment;
   logic [SEGMENT_BITS-1:0]       claim_link_next;
   logic [SEQUENCE_BITS-1:0]      claim_link_sequence;
@@ -132,10 +133,14 @@ module umq
   logic [SEQUENCE_BITS-1:0]      squeeze_link_sequence;
   logic [SEGMENT_BITS-1:0]       retire_link_segment;
   logic [SEGMENT_BITS-1:0]       retire_link_next;
+  logic [SEQUENCE_BITS-1:0]      retire_link_sequence;
   logic [1:0]                    link_write;
   logic [1:0][SEGMENT_BITS-1:0]  link_write_segment;
   logic [1:0][SEGMENT_BITS-1:0]  link_write_next;
   logic [1:0][SEQUENCE_BITS-1:0] link_write_sequence;
+  logic [1:0][RING_BITS-1:0]     link_write_ring;
+  logic                          renumber_valid;
+  logic [SEQUENCE_BITS-1:0]      renumber_sequence;
   logic [2:0]                    return_valid;
   logic [2:0][SEGMENT_BITS-1:0]  return_segment;
 
@@ -144,22 +149,24 @@ module umq
   logic [1:0][SLOT_BITS-1:0]     slot_free;
 
   // Scan
-  logic [RING_BITS-1:0]     request_ring;
+  logic [RINGS-1:0]         request_select;
   logic [3:0]               request_tail_offset;
   logic [SEQUENCE_BITS-1:0] request_next_sequence;
-  logic [RING_BITS-1:0]     issue_ring;
+  logic [RINGS-1:0]         issue_select;
   logic [SEGMENT_BITS-1:0]  issue_scan_segment;
   logic [POSITION_BITS-1:0] issue_scan_position;
   logic                     issue_has_segment;
+  logic [RING_BITS-1:0]     look_ring;
+  logic [SEGMENT_BITS-1:0]  look_scan_segment;
+  logic [POSITION_BITS-1:0] look_scan_position;
+  logic                     look_scan_end;
+  logic [SEGMENT_BITS-1:0]  look_tail_segment;
   logic [RING_BITS-1:0]     hit_ring;
-  logic [SEGMENT_BITS-1:0]  hit_scan_segment;
-  logic [POSITION_BITS-1:0] hit_scan_position;
-  logic [RING_BITS-1:0]     claim_ring;
+  logic [RINGS-1:0]         claim_select;
   logic [SEGMENT_BITS-1:0]  claim_tail_segment;
-  logic                     hit_scan_end;
-  logic [SEGMENT_BITS-1:0]  hit_tail_segment;
   logic                     taken_valid;
   logic [RING_BITS-1:0]     taken_ring;
+  logic [POSITION_BITS-1:0] taken_position;
   logic                     hit_scan_write;
   logic [SEGMENT_BITS-1:0]  hit_new_scan_segment;
   logic [POSITION_BITS-1:0] hit_new_scan_position;
@@ -202,12 +209,22 @@ module umq
   logic [SEGMENT_BITS-1:0]  squeeze_scan_segment;
   logic [POSITION_BITS-1:0] squeeze_scan_position;
   logic                     squeeze_scan_end;
+  logic                     squeeze_copy_valid;
+  logic [SEGMENT_BITS-1:0]  squeeze_copy_segment;
+  logic [POSITION_BITS-1:0] squeeze_copy_position;
+  logic [SEGMENT_BITS-1:0]  squeeze_copy_source_segment;
+  logic [POSITION_BITS-4:0] squeeze_copy_source_row;
+  logic                     squeeze_copy_write;
+  logic [SEGMENT_BITS-1:0]  squeeze_new_copy_segment;
+  logic [POSITION_BITS-1:0] squeeze_new_copy_position;
+  logic [SEGMENT_BITS-1:0]  squeeze_new_copy_source_segment;
+  logic [POSITION_BITS-4:0] squeeze_new_copy_source_row;
   logic                     squeeze_unlink;
   logic                     squeeze_scan_write;
   logic [SEGMENT_BITS-1:0]  squeeze_new_scan_segment;
   logic [POSITION_BITS-1:0] squeeze_new_scan_position;
   logic                     squeeze_flush;
-  logic [ROW_BITS-1:0]      squeeze_valid_row;
+  logic [2*SEGMENTS-1:0]    squeeze_valid_select;
   logic [BANKS-1:0]         squeeze_valid_bits;
   logic                     squeeze_clear;
   logic [ROW_BITS-1:0]      squeeze_clear_row;
@@ -231,6 +248,12 @@ module umq
   logic [SEGMENT_BITS-1:0]  retire_segment;
   logic                     release_valid;
   logic [SEGMENT_BITS-1:0]  release_segment;
+  logic                     retired_valid;
+  logic [RING_BITS-1:0]     retired_ring;
+  logic [SEQUENCE_BITS-1:0] retired_sequence;
+  logic                     emptied_valid;
+  logic [RING_BITS-1:0]     emptied_ring;
+  logic [SEQUENCE_BITS-1:0] emptied_sequence;
 
   // Bank ports
   logic [BANKS-1:0]                entry_write_enable;
@@ -258,6 +281,7 @@ module umq
     .ring_enable           (ring_enable),
     .arrival_valid         (arrival_valid),
     .arrival_ring          (arrival_ring),
+    .arrival_select        (arrival_select),
     .tail_segment          (append_tail_segment),
     .tail_offset           (append_tail_offset),
     .next_sequence         (append_next_sequence),
@@ -300,6 +324,7 @@ module umq
     .reset                     (reset),
     .scan_en                   (scan_en),
     .append_ring               (arrival_ring),
+    .append_select             (arrival_select),
     .append_tail_segment       (append_tail_segment),
     .append_tail_offset        (append_tail_offset),
     .append_next_sequence      (append_next_sequence),
@@ -310,22 +335,24 @@ module umq
     .arrival_valid             (arrival_valid),
     .stored_valid              (stored_valid),
     .stored_ring               (stored_ring),
-    .request_ring              (request_ring),
+    .request_select            (request_select),
     .request_tail_offset       (request_tail_offset),
     .request_next_sequence     (request_next_sequence),
-    .issue_ring                (issue_ring),
+    .issue_select              (issue_select),
     .issue_scan_segment        (issue_scan_segment),
     .issue_scan_position       (issue_scan_position),
     .issue_has_segment         (issue_has_segment),
-    .claim_ring                (claim_ring),
+    .claim_select              (claim_select),
     .claim_tail_segment        (claim_tail_segment),
+    .look_ring                 (look_ring),
+    .look_scan_segment         (look_scan_segment),
+    .look_scan_position        (look_scan_position),
+    .look_scan_end             (look_scan_end),
+    .look_tail_segment         (look_tail_segment),
     .hit_ring                  (hit_ring),
-    .hit_scan_segment          (hit_scan_segment),
-    .hit_scan_position         (hit_scan_position),
-    .hit_scan_end              (hit_scan_end),
-    .hit_tail_segment          (hit_tail_segment),
     .taken_valid               (taken_valid),
     .taken_ring                (taken_ring),
+    .taken_position            (taken_position),
     .hit_scan_write            (hit_scan_write),
     .hit_new_scan_segment      (hit_new_scan_segment),
     .hit_new_scan_position     (hit_new_scan_position),
@@ -337,10 +364,20 @@ module umq
     .squeeze_scan_segment      (squeeze_scan_segment),
     .squeeze_scan_position     (squeeze_scan_position),
     .squeeze_scan_end          (squeeze_scan_end),
+    .squeeze_copy_valid        (squeeze_copy_valid),
+    .squeeze_copy_segment      (squeeze_copy_segment),
+    .squeeze_copy_position     (squeeze_copy_position),
+    .squeeze_copy_source_segment (squeeze_copy_source_segment),
+    .squeeze_copy_source_row   (squeeze_copy_source_row),
     .squeeze_unlink            (squeeze_unlink),
     .squeeze_scan_write        (squeeze_scan_write),
     .squeeze_new_scan_segment  (squeeze_new_scan_segment),
     .squeeze_new_scan_position (squeeze_new_scan_position),
+    .squeeze_copy_write        (squeeze_copy_write),
+    .squeeze_new_copy_segment  (squeeze_new_copy_segment),
+    .squeeze_new_copy_position (squeeze_new_copy_position),
+    .squeeze_new_copy_source_segment (squeeze_new_copy_source_segment),
+    .squeeze_new_copy_source_row (squeeze_new_copy_source_row),
     .squeeze_flush             (squeeze_flush),
     .slot_valid                (slot_valid),
     .slot_ring                 (slot_ring),
@@ -352,14 +389,22 @@ module umq
     .flush_busy                (flush_busy),
     .retire_link_segment       (retire_link_segment),
     .retire_link_next          (retire_link_next),
+    .retire_link_sequence      (retire_link_sequence),
     .retire_valid              (retire_valid),
     .retire_segment            (retire_segment),
     .release_valid             (release_valid),
     .release_segment           (release_segment),
+    .retired_valid             (retired_valid),
+    .retired_ring              (retired_ring),
+    .retired_sequence          (retired_sequence),
+    .emptied_valid             (emptied_valid),
+    .emptied_ring              (emptied_ring),
+    .emptied_sequence          (emptied_sequence),
     .ring_count                (ring_count),
     .squeeze_candidate         (squeeze_candidate)
   );
 
+  assign link_write_ring = {owner_ring, arrival_ring};
   assign return_valid = {squeeze_return, release_valid, retire_valid};
   assign return_segment = {squeeze_return_segment, release_segment, retire_segment};
 
@@ -377,12 +422,16 @@ module umq
     .link_write_segment  (link_write_segment),
     .link_write_next     (link_write_next),
     .link_write_sequence (link_write_sequence),
+    .link_write_ring     (link_write_ring),
+    .renumber_valid      (renumber_valid),
+    .renumber_ring       (owner_ring),
+    .renumber_sequence   (renumber_sequence),
     .slot_segment        (slot_link_segment),
     .slot_next           (slot_link_next),
     .slot_sequence       (slot_link_sequence),
-    .hit_segment         (hit_link_segment),
-    .hit_next            (hit_link_next),
-    .hit_sequence        (hit_link_sequence),
+    .look_segment        (look_link_segment),
+    .look_next           (look_link_next),
+    .look_sequence       (look_link_sequence),
     .claim_segment       (claim_link_segment),
     .claim_next          (claim_link_next),
     .claim_sequence      (claim_link_sequence),
@@ -390,7 +439,8 @@ module umq
     .squeeze_next        (squeeze_link_next),
     .squeeze_sequence    (squeeze_link_sequence),
     .retire_segment      (retire_link_segment),
-    .retire_next         (retire_link_next)
+    .retire_next         (retire_link_next),
+    .retire_sequence     (retire_link_sequence)
   );
 
   umq_slot_alloc slot_alloc (
@@ -421,7 +471,7 @@ module umq
     .squeeze_set_mask   (squeeze_set_mask),
     .scan_row           (scan_valid_row),
     .scan_bits          (scan_valid_bits),
-    .squeeze_row        (squeeze_valid_row),
+    .squeeze_select     (squeeze_valid_select),
     .squeeze_bits       (squeeze_valid_bits)
   );
 
@@ -439,35 +489,45 @@ module umq
     .req_tag_mask          (req_tag_mask),
     .req_id                (req_id),
     .ring_enable           (ring_enable),
-    .request_ring          (request_ring),
+    .request_select        (request_select),
     .request_tail_offset   (request_tail_offset),
     .request_next_sequence (request_next_sequence),
-    .issue_ring            (issue_ring),
+    .issue_select          (issue_select),
     .issue_scan_segment    (issue_scan_segment),
     .issue_scan_position   (issue_scan_position),
     .issue_has_segment     (issue_has_segment),
-    .claim_ring            (claim_ring),
+    .claim_select          (claim_select),
     .claim_tail_segment    (claim_tail_segment),
+    .look_ring             (look_ring),
+    .look_scan_segment     (look_scan_segment),
+    .look_scan_position    (look_scan_position),
+    .look_scan_end         (look_scan_end),
+    .look_tail_segment     (look_tail_segment),
     .hit_ring              (hit_ring),
-    .hit_scan_segment      (hit_scan_segment),
-    .hit_scan_position     (hit_scan_position),
-    .hit_scan_end          (hit_scan_end),
-    .hit_tail_segment      (hit_tail_segment),
     .taken_valid           (taken_valid),
     .taken_ring            (taken_ring),
+    .taken_position        (taken_position),
     .hit_scan_write        (hit_scan_write),
     .hit_new_scan_segment  (hit_new_scan_segment),
     .hit_new_scan_position (hit_new_scan_position),
     .hit_new_scan_end      (hit_new_scan_end),
+    .renumber_valid        (renumber_valid),
+    .renumber_ring         (owner_ring),
+    .retired_valid         (retired_valid),
+    .retired_ring          (retired_ring),
+    .retired_sequence      (retired_sequence),
+    .emptied_valid         (emptied_valid),
+    .emptied_ring          (emptied_ring),
+    .emptied_sequence      (emptied_sequence),
     .claim_link_segment    (claim_link_segment),
     .claim_link_next       (claim_link_next),
     .claim_link_sequence   (claim_link_sequence),
     .slot_link_segment     (slot_link_segment),
     .slot_link_next        (slot_link_next),
     .slot_link_sequence    (slot_link_sequence),
-    .hit_link_segment      (hit_link_segment),
-    .hit_link_next         (hit_link_next),
-    .hit_link_sequence     (hit_link_sequence),
+    .look_link_segment     (look_link_segment),
+    .look_link_next        (look_link_next),
+    .look_link_sequence    (look_link_sequence),
     .valid_row             (scan_valid_row),
     .valid_bits            (scan_valid_bits),
     .clear_valid           (clear_valid),
@@ -535,10 +595,20 @@ module umq
     .record_scan_segment    (squeeze_scan_segment),
     .record_scan_position   (squeeze_scan_position),
     .record_scan_end        (squeeze_scan_end),
+    .record_copy_valid      (squeeze_copy_valid),
+    .record_copy_segment    (squeeze_copy_segment),
+    .record_copy_position   (squeeze_copy_position),
+    .record_copy_source_segment (squeeze_copy_source_segment),
+    .record_copy_source_row (squeeze_copy_source_row),
     .unlink                 (squeeze_unlink),
     .scan_write             (squeeze_scan_write),
     .new_scan_segment       (squeeze_new_scan_segment),
     .new_scan_position      (squeeze_new_scan_position),
+    .copy_write             (squeeze_copy_write),
+    .new_copy_segment       (squeeze_new_copy_segment),
+    .new_copy_position      (squeeze_new_copy_position),
+    .new_copy_source_segment (squeeze_new_copy_source_segment),
+    .new_copy_source_row    (squeeze_new_copy_source_row),
     .flush_done             (squeeze_flush),
     .link_read_segment      (squeeze_link_segment),
     .link_read_next         (squeeze_link_next),
@@ -549,7 +619,9 @@ module umq
     .link_write_sequence    (link_write_sequence[1]),
     .segment_return         (squeeze_return),
     .segment_return_segment (squeeze_return_segment),
-    .valid_row              (squeeze_valid_row),
+    .renumber_valid         (renumber_valid),
+    .renumber_sequence      (renumber_sequence),
+    .valid_select           (squeeze_valid_select),
     .valid_bits             (squeeze_valid_bits),
     .valid_clear            (squeeze_clear),
     .valid_clear_row        (squeeze_clear_row),

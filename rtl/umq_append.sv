@@ -23,6 +23,7 @@ module umq_append
   // Ring record
   output logic                            arrival_valid,
   output logic [RING_BITS-1:0]            arrival_ring,
+  output logic [RINGS-1:0]                arrival_select,
   input  logic [SEGMENT_BITS-1:0]         tail_segment,
   input  logic [3:0]                      tail_offset,
   input  logic [SEQUENCE_BITS-1:0]        next_sequence,
@@ -70,11 +71,20 @@ module umq_append
   output logic [63:0]                     handle_write_mask
 );
 
-  // A0 port register
-  arrival_t arrival;
-  logic     accept;
+  // A0 port register. The ring is decoded and checked against its enable here, so A1
+  // starts from a one-hot select.
+  arrival_t         arrival;
+  logic             accept;
+  logic             ring_usable;
+  logic [RINGS-1:0] port_select;
 
   assign accept = arr_valid && arr_ready;
+
+  always_comb begin
+    for (int ring = 0; ring < RINGS; ring++) begin
+      port_select[ring] = arr_ring == RING_BITS'(ring) && ring_enable[ring];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -88,24 +98,16 @@ module umq_append
     if (accept) begin
       arrival <= '{ring: arr_ring, source: arr_source, tag: arr_tag, flags: arr_flags,
                    handle: arr_handle};
+      arrival_select <= port_select;
+      ring_usable <= port_select != '0;
     end
   end
 
   assign arrival_ring = arrival.ring;
 
   // A1 record update
-  logic                    ring_usable;
   logic                    needs_segment;
   logic [SEGMENT_BITS-1:0] segment;
-
-  always_comb begin
-    ring_usable = 1'b0;
-    for (int ring = 0; ring < RINGS; ring++) begin
-      if (arrival.ring == RING_BITS'(ring)) begin
-        ring_usable = ring_enable[ring];
-      end
-    end
-  end
 
   assign needs_segment = tail_offset == '0;
   assign segment = needs_segment ? prefetch_segment : tail_segment;

@@ -25,26 +25,38 @@ module umq_scan
   input  logic [RINGS-1:0]                     ring_enable,
 
   // Ring record: snapshot, issue and hit ports
-  output logic [RING_BITS-1:0]                 request_ring,
+  output logic [RINGS-1:0]                     request_select,
   input  logic [3:0]                           request_tail_offset,
   input  logic [SEQUENCE_BITS-1:0]             request_next_sequence,
-  output logic [RING_BITS-1:0]                 issue_ring,
+  output logic [RINGS-1:0]                     issue_select,
   input  logic [SEGMENT_BITS-1:0]              issue_scan_segment,
   input  logic [POSITION_BITS-1:0]             issue_scan_position,
   input  logic                                 issue_has_segment,
-  output logic [RING_BITS-1:0]                 claim_ring,
+  output logic [RINGS-1:0]                     claim_select,
   input  logic [SEGMENT_BITS-1:0]              claim_tail_segment,
+  output logic [RING_BITS-1:0]                 look_ring,
+  input  logic [SEGMENT_BITS-1:0]              look_scan_segment,
+  input  logic [POSITION_BITS-1:0]             look_scan_position,
+  input  logic                                 look_scan_end,
+  input  logic [SEGMENT_BITS-1:0]              look_tail_segment,
   output logic [RING_BITS-1:0]                 hit_ring,
-  input  logic [SEGMENT_BITS-1:0]              hit_scan_segment,
-  input  logic [POSITION_BITS-1:0]             hit_scan_position,
-  input  logic                                 hit_scan_end,
-  input  logic [SEGMENT_BITS-1:0]              hit_tail_segment,
   output logic                                 taken_valid,
   output logic [RING_BITS-1:0]                 taken_ring,
+  output logic [POSITION_BITS-1:0]             taken_position,
   output logic                                 hit_scan_write,
   output logic [SEGMENT_BITS-1:0]              hit_new_scan_segment,
   output logic [POSITION_BITS-1:0]             hit_new_scan_position,
   output logic                                 hit_new_scan_end,
+
+  // Ring starts that move under waiting bounds
+  input  logic                                 renumber_valid,
+  input  logic [RING_BITS-1:0]                 renumber_ring,
+  input  logic                                 retired_valid,
+  input  logic [RING_BITS-1:0]                 retired_ring,
+  input  logic [SEQUENCE_BITS-1:0]             retired_sequence,
+  input  logic                                 emptied_valid,
+  input  logic [RING_BITS-1:0]                 emptied_ring,
+  input  logic [SEQUENCE_BITS-1:0]             emptied_sequence,
 
   // Segment links
   output logic [SEGMENT_BITS-1:0]              claim_link_segment,
@@ -53,9 +65,9 @@ module umq_scan
   output logic [SCANS-1:0][SEGMENT_BITS-1:0]   slot_link_segment,
   input  logic [SCANS-1:0][SEGMENT_BITS-1:0]   slot_link_next,
   input  logic [SCANS-1:0][SEQUENCE_BITS-1:0]  slot_link_sequence,
-  output logic [SEGMENT_BITS-1:0]              hit_link_segment,
-  input  logic [SEGMENT_BITS-1:0]              hit_link_next,
-  input  logic [SEQUENCE_BITS-1:0]             hit_link_sequence,
+  output logic [SEGMENT_BITS-1:0]              look_link_segment,
+  input  logic [SEGMENT_BITS-1:0]              look_link_next,
+  input  logic [SEQUENCE_BITS-1:0]             look_link_sequence,
 
   // Valid map
   output logic [ROW_BITS-1:0]                  valid_row,
@@ -120,6 +132,13 @@ module umq_scan
     return (row == bound_row) ? bound_mask : '1;
   endfunction
 
+  function automatic logic row_before(input logic [ROW_NUMBER_BITS-1:0] first,
+                                      input logic [ROW_NUMBER_BITS-1:0] second);
+    logic [ROW_NUMBER_BITS-1:0] difference;
+    difference = first - second;
+    return difference[ROW_NUMBER_BITS-1];
+  endfunction
+
   function automatic logic row_final(input logic [ROW_NUMBER_BITS-1:0] row,
                                      input logic [ROW_NUMBER_BITS-1:0] last_row);
     logic [ROW_NUMBER_BITS-1:0] difference;
@@ -127,12 +146,19 @@ module umq_scan
     return !difference[ROW_NUMBER_BITS-1];
   endfunction
 
-  // S0 port register
-  logic     request_valid;
-  request_t request;
-  logic     accept;
+  // S0 port register, with the ring also decoded to one-hot for the record reads
+  logic             request_valid;
+  request_t         request;
+  logic             accept;
+  logic [RINGS-1:0] port_select;
 
   assign accept = req_valid && req_ready;
+
+  always_comb begin
+    for (int ring = 0; ring < RINGS; ring++) begin
+      port_select[ring] = req_ring == RING_BITS'(ring);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -146,6 +172,7 @@ module umq_scan
     if (accept) begin
       request <= '{ring: req_ring, source: req_source, any_source: req_any_source, tag: req_tag,
                    tag_mask: req_tag_mask, id: req_id};
+      request_select <= port_select;
     end
   end
 
@@ -153,24 +180,18 @@ module umq_scan
   logic                     request_usable;
   logic [POSITION_BITS-1:0] request_bound;
 
-  assign request_ring = request.ring;
-
-  always_comb begin
-    request_usable = 1'b0;
-    for (int ring = 0; ring < RINGS; ring++) begin
-      if (request.ring == RING_BITS'(ring)) begin
-        request_usable = ring_enable[ring];
-      end
-    end
-  end
+  assign request_usable = (request_select & ring_enable) != '0;
 
   assign request_bound = (request_tail_offset == '0) ? {request_next_sequence, 4'd0}
                                                      : {request_next_sequence - 1'b1, request_tail_offset};
 
   // Request queue, head in entry 0, so admission starts from registers
   request_t                 queue_request [DEPTH];
+  logic [RINGS-1:0]         queue_select  [DEPTH];
   logic [POSITION_BITS-1:0] queue_bound   [DEPTH];
   logic                     queue_invalid [DEPTH];
+  logic [POSITION_BITS-1:0] queue_moved   [DEPTH];
+  logic                     queue_move    [DEPTH];
   logic [QUEUE_BITS:0]      queue_count;
   logic [QUEUE_BITS:0]      queue_count_next;
   logic [QUEUE_BITS:0]      push_entry;
@@ -178,22 +199,54 @@ module umq_scan
 
   assign push_entry = queue_count - (QUEUE_BITS + 1)'(admit);
 
+  // Waiting bounds follow their ring, so that none falls behind its head. An unlink takes
+  // them one sequence down, because the squeeze stops before the oldest of them. A bound left
+  // behind by a retirement or by the ring emptying is raised, which changes no result since
+  // such a request can only miss. The events arrive one cycle late, and the request pushed
+  // meanwhile has already read the new record, so the push path is left alone.
+  logic [POSITION_BITS-1:0] retired_start;
+  logic [POSITION_BITS-1:0] emptied_start;
+
+  assign retired_start = {retired_sequence, 4'd0};
+  assign emptied_start = {emptied_sequence, 4'd0};
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      logic [RING_BITS-1:0] ring;
+      ring = queue_request[entry].ring;
+      queue_move[entry] = 1'b1;
+      queue_moved[entry] = queue_bound[entry];
+      if (renumber_valid && ring == renumber_ring) begin
+        queue_moved[entry] = queue_bound[entry] - POSITION_BITS'(16);
+      end else if (retired_valid && ring == retired_ring && position_before(queue_bound[entry], retired_start)) begin
+        queue_moved[entry] = retired_start;
+      end else if (emptied_valid && ring == emptied_ring) begin
+        queue_moved[entry] = emptied_start;
+      end else begin
+        queue_move[entry] = 1'b0;
+      end
+    end
+  end
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : queue_entry
     logic shift_here;
     logic push_here;
+    logic move_here;
     logic entry_clk;
 
     assign shift_here = admit && (QUEUE_BITS + 1)'(entry + 1) < queue_count;
     assign push_here = request_valid && push_entry == (QUEUE_BITS + 1)'(entry);
+    assign move_here = queue_move[entry];
 
     umq_clock_gate gate (
       .clk         (clk),
-      .enable      (shift_here || push_here),
+      .enable      (shift_here || push_here || move_here),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     request_t                 entry_request;
+    logic [RINGS-1:0]         entry_select;
     logic [POSITION_BITS-1:0] entry_bound;
     logic                     entry_invalid;
 
@@ -201,23 +254,33 @@ module umq_scan
       always_ff @(posedge entry_clk) begin
         if (shift_here) begin
           entry_request <= queue_request[entry + 1];
-          entry_bound <= queue_bound[entry + 1];
+          entry_select <= queue_select[entry + 1];
+          entry_bound <= queue_moved[entry + 1];
           entry_invalid <= queue_invalid[entry + 1];
-        end else begin
+        end else if (push_here) begin
           entry_request <= request;
+          entry_select <= request_select;
           entry_bound <= request_bound;
           entry_invalid <= !request_usable;
+        end else begin
+          entry_bound <= queue_moved[entry];
         end
       end
     end else begin : last
       always_ff @(posedge entry_clk) begin
-        entry_request <= request;
-        entry_bound <= request_bound;
-        entry_invalid <= !request_usable;
+        if (push_here) begin
+          entry_request <= request;
+          entry_select <= request_select;
+          entry_bound <= request_bound;
+          entry_invalid <= !request_usable;
+        end else begin
+          entry_bound <= queue_moved[entry];
+        end
       end
     end
 
     assign queue_request[entry] = entry_request;
+    assign queue_select[entry] = entry_select;
     assign queue_bound[entry] = entry_bound;
     assign queue_invalid[entry] = entry_invalid;
   end
@@ -285,7 +348,13 @@ module umq_scan
   logic [POSITION_BITS-1:0] slot_done     [SCANS];
   logic [SCANS-1:0]         older         [SCANS];
 
-  // S4 outcome, which cancels rows issued in the same cycle
+  // S4 outcome, which cancels rows issued in the same cycle, and the S4 view of its ring
+  logic [SEGMENT_BITS-1:0]  hit_scan_segment;
+  logic [POSITION_BITS-1:0] hit_scan_position;
+  logic                     hit_scan_end;
+  logic                     select_in_tail;
+  logic [SEGMENT_BITS-1:0]  hit_link_next;
+  logic [SEQUENCE_BITS-1:0] hit_link_sequence;
   logic                       finish;
   logic                       replay;
   logic                       cancel;
@@ -294,6 +363,7 @@ module umq_scan
   // Admission register between the queue head and the slots
   logic                     entry_valid;
   request_t                 entry_request;
+  logic [RINGS-1:0]         entry_select;
   logic [POSITION_BITS-1:0] entry_bound;
   logic                     entry_invalid;
   logic                     entry_predicted;
@@ -314,7 +384,7 @@ module umq_scan
   logic                       admit_slot_move;
   logic                       take;
 
-  assign issue_ring = head.ring;
+  assign issue_select = queue_select[0];
   assign head_blocked = owner_valid && owner_ring == head.ring && !head_invalid;
   assign owner_yield = head_valid && head_blocked;
 
@@ -362,7 +432,7 @@ module umq_scan
   logic                       entry_claims;
 
   // A claim on the last place of the tail segment has no successor yet
-  assign claim_ring = entry_request.ring;
+  assign claim_select = entry_select;
   assign claim_link_segment = entry_segment;
   assign entry_successor_valid = !(entry_claim[3:0] == 4'hF && entry_segment == claim_tail_segment);
 
@@ -448,6 +518,7 @@ module umq_scan
 
   always_ff @(posedge entry_clk) begin
     entry_request <= head;
+    entry_select <= issue_select;
     entry_bound <= head_bound;
     entry_invalid <= head_invalid;
     entry_predicted <= predicted;
@@ -475,6 +546,8 @@ module umq_scan
   // until every older request of its ring that is known to scan on has read that row.
   logic                       from_slot;
   logic [SLOT_INDEX_BITS-1:0] pick_slot;
+  logic [SCANS-1:0]           pick_onehot;
+  logic [SCANS-1:0]           candidate_onehot;
   logic [SCANS-1:0]           first_ready;
   logic [SCANS-1:0]           further_ready;
   logic [SCANS-1:0]           pick_set;
@@ -493,6 +566,7 @@ module umq_scan
   logic                       issue;
   logic                       kill_issue;
 
+  // Issued and first rows are whole rows, so their row numbers are compared
   always_comb begin
     for (int slot = 0; slot < SCANS; slot++) begin
       logic behind;
@@ -500,7 +574,7 @@ module umq_scan
       for (int other = 0; other < SCANS; other++) begin
         if (other != slot && slot_pending[other] && slot_started[other] && older[other][slot]
             && slot_request[other].ring == slot_request[slot].ring
-            && position_before(slot_position[other], slot_position[slot])) begin
+            && row_before(slot_position[other][POSITION_BITS-1:3], slot_position[slot][POSITION_BITS-1:3])) begin
           behind = 1'b1;
         end
       end
@@ -514,7 +588,7 @@ module umq_scan
     behind = 1'b0;
     for (int other = 0; other < SCANS; other++) begin
       if (slot_pending[other] && slot_started[other] && slot_request[other].ring == entry_request.ring
-          && position_before(slot_position[other], entry_position)) begin
+          && row_before(slot_position[other][POSITION_BITS-1:3], entry_position[POSITION_BITS-1:3])) begin
         behind = 1'b1;
       end
     end
@@ -527,14 +601,13 @@ module umq_scan
   always_comb begin
     pick_slot = '0;
     for (int slot = 0; slot < SCANS; slot++) begin
-      logic oldest;
-      oldest = pick_set[slot];
+      pick_onehot[slot] = pick_set[slot];
       for (int other = 0; other < SCANS; other++) begin
         if (other != slot && pick_set[other] && older[other][slot]) begin
-          oldest = 1'b0;
+          pick_onehot[slot] = 1'b0;
         end
       end
-      if (oldest) begin
+      if (pick_onehot[slot]) begin
         pick_slot = SLOT_INDEX_BITS'(slot);
       end
     end
@@ -567,17 +640,30 @@ module umq_scan
     end
   end
 
+  // The picked slot is one-hot, so its row is selected with an AND-OR
   always_comb begin
     if (from_slot) begin
       candidate_slot = pick_slot;
-      candidate_ring = slot_request[pick_slot].ring;
-      candidate_segment = slot_row_segment[pick_slot];
-      candidate_position = slot_row_position[pick_slot];
-      candidate_mask = slot_row_mask[pick_slot];
-      candidate_final = slot_row_final[pick_slot];
-      candidate_empty = slot_empty[pick_slot];
-      candidate_predicted = slot_predicted[pick_slot];
-      candidate_claim = slot_claim_position[pick_slot];
+      candidate_ring = '0;
+      candidate_segment = '0;
+      candidate_position = '0;
+      candidate_mask = '0;
+      candidate_final = 1'b0;
+      candidate_empty = 1'b0;
+      candidate_predicted = 1'b0;
+      candidate_claim = '0;
+      for (int slot = 0; slot < SCANS; slot++) begin
+        if (pick_onehot[slot]) begin
+          candidate_ring = candidate_ring | slot_request[slot].ring;
+          candidate_segment = candidate_segment | slot_row_segment[slot];
+          candidate_position = candidate_position | slot_row_position[slot];
+          candidate_mask = candidate_mask | slot_row_mask[slot];
+          candidate_final = candidate_final | slot_row_final[slot];
+          candidate_empty = candidate_empty | slot_empty[slot];
+          candidate_predicted = candidate_predicted | slot_predicted[slot];
+          candidate_claim = candidate_claim | slot_claim_position[slot];
+        end
+      end
     end else begin
       candidate_slot = free_slot;
       candidate_ring = entry_request.ring;
@@ -598,6 +684,13 @@ module umq_scan
   assign squeeze_read_grant = squeeze_read_request && (!scan_wants || squeeze_priority);
   assign issue = candidate_valid && !squeeze_read_grant;
   assign kill_issue = cancel && from_slot && pick_slot == select_slot;
+
+  always_comb begin
+    candidate_onehot = '0;
+    for (int slot = 0; slot < SCANS; slot++) begin
+      candidate_onehot[slot] = from_slot ? pick_onehot[slot] : free_slot == SLOT_INDEX_BITS'(slot);
+    end
+  end
 
   // Restart from scan after a wrong guess
   logic [POSITION_BITS-1:0] select_end;
@@ -621,7 +714,7 @@ module umq_scan
     logic static_clk;
 
     assign admit_here = admit_slot_move && free_slot == SLOT_INDEX_BITS'(slot);
-    assign issue_here = issue && !kill_issue && candidate_slot == SLOT_INDEX_BITS'(slot);
+    assign issue_here = issue && candidate_onehot[slot] && !(cancel && select_slot == SLOT_INDEX_BITS'(slot));
     assign finish_here = finish && select_slot == SLOT_INDEX_BITS'(slot);
     assign replay_here = replay && select_slot == SLOT_INDEX_BITS'(slot);
     assign processed_here = processed && select_slot == SLOT_INDEX_BITS'(slot);
@@ -912,6 +1005,21 @@ module umq_scan
     end
   end
 
+  // S4 view of its ring, read in S3 together with the changes made at the end of S3, so
+  // that S4 starts from registers
+  assign look_ring = compare_ring;
+  assign look_link_segment = compare_row[ROW_BITS-1:1];
+
+  always_ff @(posedge clk) begin
+    hit_scan_segment <= look_scan_segment;
+    hit_scan_position <= look_scan_position;
+    hit_scan_end <= look_scan_end;
+    select_in_tail <= compare_row[ROW_BITS-1:1] == look_tail_segment;
+    hit_link_next <= look_link_next;
+    hit_link_sequence <= look_link_sequence;
+    select_end <= compare_position + POSITION_BITS'(BANKS);
+  end
+
   // The row counts only if the guessed start held and every older request of the ring has
   // already been through it
   logic select_request;
@@ -921,7 +1029,6 @@ module umq_scan
   logic gone;
 
   assign select_request = select_valid && !select_squeeze;
-  assign select_end = select_position + POSITION_BITS'(BANKS);
 
   always_comb begin
     overtaken = 1'b0;
@@ -939,21 +1046,28 @@ module umq_scan
   assign gone = hit_scan_end || !position_before(hit_scan_position, slot_bound[select_slot]);
   assign replay = violation && !gone;
 
-  // The hole made by the previous hit is not yet in the bits read in S3
+  // A hit clears its valid bit from a register one cycle later, so the holes of the two
+  // previous hits are not yet in the bits read in S3. Both are matched against the row
+  // while it is still in S3.
   logic                  hole_valid;
   logic [ENTRY_BITS-1:0] hole_entry;
+  logic [BANKS-1:0]      hole_mask;
+  logic                  select_same_row;
+  logic [BANKS-1:0]      old_hole_mask;
+  logic [ENTRY_BITS-1:0] hit_entry;
   logic [BANKS-1:0]      live;
   logic [BANKS-1:0]      hits;
   logic [BANKS-1:0]      hit_lane_mask;
+  logic [BANKS-1:0]      first_lane_mask;
   logic [2:0]            hit_lane;
   logic                  hit;
 
-  always_comb begin
-    live = select_bits;
-    if (hole_valid && hole_entry[ENTRY_BITS-1:3] == select_row) begin
-      live[hole_entry[2:0]] = 1'b0;
-    end
+  always_ff @(posedge clk) begin
+    select_same_row <= compare_row == select_row;
+    old_hole_mask <= (hole_entry[ENTRY_BITS-1:3] == compare_row) ? hole_mask : '0;
   end
+
+  assign live = select_bits & ~old_hole_mask & ~(select_same_row ? hole_mask : '0);
 
   assign hits = select_match & live & select_mask;
   assign hit = select_request && !violation && hits != '0;
@@ -967,25 +1081,30 @@ module umq_scan
     end
   end
 
-  assign hit_lane_mask = hit ? BANKS'(1) << hit_lane : '0;
+  assign first_lane_mask = (hits != '0) ? BANKS'(1) << hit_lane : '0;
+  assign hit_lane_mask = hit ? first_lane_mask : '0;
   assign finish = select_request && (violation ? gone : (hit || select_final));
   assign cancel = finish || replay;
   assign processed = select_request && !violation && !finish;
 
-  assign clear_valid = hit;
-  assign clear_entry = {select_row, hit_lane};
+  assign hit_entry = {select_row, hit_lane};
+  assign clear_valid = hole_valid;
+  assign clear_entry = hole_entry;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hole_valid <= 1'b0;
+      hole_mask <= '0;
     end else begin
       hole_valid <= hit;
+      hole_mask <= hit_lane_mask;
     end
   end
 
   always_ff @(posedge clk) begin
-    hole_entry <= clear_entry;
+    hole_entry <= hit_entry;
     taken_ring <= select_ring;
+    taken_position <= {select_position[POSITION_BITS-1:3], hit_lane};
   end
 
   // The ring's message count drops one cycle after the hit
@@ -997,8 +1116,9 @@ module umq_scan
   logic [2:0]       stop_lane;
 
   assign hit_ring = select_ring;
-  assign hit_link_segment = select_row[ROW_BITS-1:1];
-  assign stops = (live & ~hit_lane_mask) | ~select_mask;
+  // The first candidate stands for the hit here, because scan is not written after a
+  // violation, so the scan advance does not wait for the violation checks
+  assign stops = (live & ~first_lane_mask) | ~select_mask;
   assign later_stops = stops & (8'hFF << hit_scan_position[2:0]);
 
   always_comb begin
@@ -1021,7 +1141,7 @@ module umq_scan
       hit_new_scan_position = {select_position[POSITION_BITS-1:3], stop_lane};
     end else if (!select_row[0]) begin
       hit_new_scan_position = {select_position[POSITION_BITS-1:4], 1'b1, 3'd0};
-    end else if (select_row[ROW_BITS-1:1] != hit_tail_segment) begin
+    end else if (!select_in_tail) begin
       hit_new_scan_segment = hit_link_next;
       hit_new_scan_position = {hit_link_sequence, 4'd0};
     end else begin

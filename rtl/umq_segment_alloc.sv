@@ -2,7 +2,8 @@
 // A free segment is moved from the map into a two-entry prefetch queue ahead of use, so an
 // append that needs a segment pops one in the same cycle. Each link entry holds the next
 // segment of its ring and that segment's sequence, so following a link also gives the
-// position of the next segment.
+// position of the next segment. When the squeeze unlinks a segment, every later link of its
+// ring is renumbered one down, which keeps the live sequences of a ring contiguous.
 module umq_segment_alloc
   import umq_pkg::*;
 #(
@@ -25,14 +26,20 @@ module umq_segment_alloc
   input  logic [1:0][SEGMENT_BITS-1:0]          link_write_segment,
   input  logic [1:0][SEGMENT_BITS-1:0]          link_write_next,
   input  logic [1:0][SEQUENCE_BITS-1:0]         link_write_sequence,
+  input  logic [1:0][RING_BITS-1:0]             link_write_ring,
 
-  // Link reads: one per scan slot, hit, claim, squeeze and retire
+  // Renumbering after an unlink, one cycle late
+  input  logic                                  renumber_valid,
+  input  logic [RING_BITS-1:0]                  renumber_ring,
+  input  logic [SEQUENCE_BITS-1:0]              renumber_sequence,
+
+  // Link reads: one per scan slot, S3 look-ahead, claim, squeeze and retire
   input  logic [SCANS-1:0][SEGMENT_BITS-1:0]    slot_segment,
   output logic [SCANS-1:0][SEGMENT_BITS-1:0]    slot_next,
   output logic [SCANS-1:0][SEQUENCE_BITS-1:0]   slot_sequence,
-  input  logic [SEGMENT_BITS-1:0]               hit_segment,
-  output logic [SEGMENT_BITS-1:0]               hit_next,
-  output logic [SEQUENCE_BITS-1:0]              hit_sequence,
+  input  logic [SEGMENT_BITS-1:0]               look_segment,
+  output logic [SEGMENT_BITS-1:0]               look_next,
+  output logic [SEQUENCE_BITS-1:0]              look_sequence,
   input  logic [SEGMENT_BITS-1:0]               claim_segment,
   output logic [SEGMENT_BITS-1:0]               claim_next,
   output logic [SEQUENCE_BITS-1:0]              claim_sequence,
@@ -40,7 +47,8 @@ module umq_segment_alloc
   output logic [SEGMENT_BITS-1:0]               squeeze_next,
   output logic [SEQUENCE_BITS-1:0]              squeeze_sequence,
   input  logic [SEGMENT_BITS-1:0]               retire_segment,
-  output logic [SEGMENT_BITS-1:0]               retire_next
+  output logic [SEGMENT_BITS-1:0]               retire_next,
+  output logic [SEQUENCE_BITS-1:0]              retire_sequence
 );
 
   localparam int LINK_BITS = SEGMENT_BITS + SEQUENCE_BITS;
@@ -102,7 +110,9 @@ module umq_segment_alloc
     end
   end
 
-  // Link table, clock-gated in groups of four entries
+  // Link table, clock-gated in groups of four entries. The owning ring of each entry is
+  // written with its link. A stale entry (free segment, or a tail whose next link is not yet
+  // written) may be renumbered too, which is harmless because it is rewritten before any read.
   logic [LINK_BITS-1:0] links [SEGMENTS];
 
   for (genvar group = 0; group < LINK_GROUPS; group++) begin : link_group
@@ -110,7 +120,7 @@ module umq_segment_alloc
     logic group_clk;
 
     always_comb begin
-      group_write = 1'b0;
+      group_write = renumber_valid;
       for (int port = 0; port < 2; port++) begin
         if (link_write[port] && link_write_segment[port][SEGMENT_BITS-1:2] == (SEGMENT_BITS - 2)'(group)) begin
           group_write = 1'b1;
@@ -128,26 +138,47 @@ module umq_segment_alloc
     for (genvar member = 0; member < LINK_GROUP; member++) begin : entry
       localparam int SEGMENT = group * LINK_GROUP + member;
 
-      logic [LINK_BITS-1:0] link;
+      logic [SEGMENT_BITS-1:0]  link_next;
+      logic [SEQUENCE_BITS-1:0] link_sequence;
+      logic [RING_BITS-1:0]     link_ring;
+      logic [SEQUENCE_BITS-1:0] distance;
+      logic                     later;
+
+      assign distance = renumber_sequence - link_sequence;
+      assign later = renumber_valid && link_ring == renumber_ring && distance[SEQUENCE_BITS-1];
 
       always_ff @(posedge group_clk) begin
         if (link_write[0] && link_write_segment[0] == SEGMENT_BITS'(SEGMENT)) begin
-          link <= {link_write_next[0], link_write_sequence[0]};
+          link_next <= link_write_next[0];
+          link_sequence <= link_write_sequence[0];
+          link_ring <= link_write_ring[0];
         end else if (link_write[1] && link_write_segment[1] == SEGMENT_BITS'(SEGMENT)) begin
-          link <= {link_write_next[1], link_write_sequence[1]};
+          link_next <= link_write_next[1];
+          link_sequence <= link_write_sequence[1];
+          link_ring <= link_write_ring[1];
+        end else if (later) begin
+          link_sequence <= link_sequence - 1'b1;
         end
       end
 
-      assign links[SEGMENT] = link;
+      assign links[SEGMENT] = {link_next, link_sequence};
     end
   end
 
   for (genvar slot = 0; slot < SCANS; slot++) begin : slot_link
     assign {slot_next[slot], slot_sequence[slot]} = links[slot_segment[slot]];
   end
-  assign {hit_next, hit_sequence} = links[hit_segment];
+
+  // The row in S3 sees a link that the append writes at the same edge
+  always_comb begin
+    {look_next, look_sequence} = links[look_segment];
+    if (link_write[0] && link_write_segment[0] == look_segment) begin
+      look_next = link_write_next[0];
+      look_sequence = link_write_sequence[0];
+    end
+  end
   assign {claim_next, claim_sequence} = links[claim_segment];
   assign {squeeze_next, squeeze_sequence} = links[squeeze_segment];
-  assign retire_next = links[retire_segment][LINK_BITS-1:SEQUENCE_BITS];
+  assign {retire_next, retire_sequence} = links[retire_segment];
 
 endmodule

@@ -2,7 +2,9 @@
 // The search takes two stages: the first picks a 32-slot group that still has a free slot,
 // the second takes the lowest free slot of that group into the queue, one slot per cycle.
 // The first stage counts the slot being taken by the second as already gone, so a group
-// with one free slot is not picked twice.
+// with one free slot is not picked twice, and the group that the second stage searches
+// therefore always has a free slot. The group is carried as a one-hot word, so the second
+// stage needs no decoder.
 module umq_slot_alloc
   import umq_pkg::*;
 #(
@@ -35,8 +37,10 @@ module umq_slot_alloc
   logic [GROUPS-1:0]     group_usable;
   logic                  search_start;
   logic [GROUP_BITS-1:0] start_group;
+  logic [GROUPS-1:0]     start_onehot;
   logic                  search_valid;
   logic [GROUP_BITS-1:0] search_group;
+  logic [GROUPS-1:0]     search_onehot;
   logic [2:0]            queue_count;
 
   // One and two free slots per group, combined as a tree of pairs
@@ -57,22 +61,19 @@ module umq_slot_alloc
     end
   end
 
-  always_comb begin
-    group_usable = group_one;
-    if (search_valid) begin
-      group_usable[search_group] = group_two[search_group];
-    end
-  end
-
+  assign group_usable = (group_one & ~search_onehot) | (group_two & search_onehot);
   assign start_group = GROUP_BITS'(lowest_set(64'(group_usable)));
+  assign start_onehot = group_usable & ~(group_usable - GROUPS'(1));
 
   assign search_start = (group_usable != '0) && (queue_count + 3'(search_valid) <= 3'd3);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       search_valid <= 1'b0;
+      search_onehot <= '0;
     end else begin
       search_valid <= search_start;
+      search_onehot <= search_start ? start_onehot : '0;
     end
   end
 
@@ -83,16 +84,23 @@ module umq_slot_alloc
   end
 
   // Stage two: lowest free slot of the group
-  logic [GROUP-1:0]   search_bits;
-  logic [4:0]         search_bit;
-  logic               push;
+  logic [GROUP-1:0]     search_bits;
+  logic [GROUP-1:0]     bit_onehot;
+  logic [4:0]           search_bit;
+  logic                 push;
   logic [SLOT_BITS-1:0] push_slot;
 
-  assign search_bits = free_map[search_group];
+  always_comb begin
+    search_bits = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      search_bits = search_bits | (free_map[group] & {GROUP{search_onehot[group]}});
+    end
+  end
 
   assign search_bit = 5'(lowest_set(64'(search_bits)));
+  assign bit_onehot = search_bits & ~(search_bits - GROUP'(1));
 
-  assign push = search_valid && (search_bits != '0);
+  assign push = search_valid;
   assign push_slot = {search_group, search_bit};
 
   // Slot queue, head in entry 0
@@ -150,10 +158,7 @@ module umq_slot_alloc
     logic             group_clk;
 
     always_comb begin
-      take_mask = '0;
-      if (push && search_group == GROUP_BITS'(group)) begin
-        take_mask[search_bit] = 1'b1;
-      end
+      take_mask = search_onehot[group] ? bit_onehot : '0;
       give_mask = '0;
       for (int port = 0; port < FREES; port++) begin
         if (free_valid[port] && free_slot[port][SLOT_BITS-1:5] == GROUP_BITS'(group)) begin
@@ -162,7 +167,7 @@ module umq_slot_alloc
       end
     end
 
-    assign group_change = reset || (take_mask != '0) || (give_mask != '0);
+    assign group_change = reset || search_onehot[group] || (give_mask != '0);
 
     umq_clock_gate gate (
       .clk         (clk),

@@ -1,9 +1,10 @@
-// Squeeze and flush. The squeeze walks one ring at a time from scan, row by row, moving the
-// valid entries of each row forward onto the next free places and returning every segment
-// it empties, but never past the tail segment or the segment of the oldest waiting bound,
-// and never while a request of the ring is issued. Its writes wait in two entries per bank
-// until the append leaves that bank free. A disabled ring is flushed by the same walk, which
-// frees the handle slots of its entries, clears their valid bits and returns its segments.
+// Squeeze and flush. The squeeze walks one ring at a time from scan, or from where its last
+// pass on the ring stopped, row by row, moving the valid entries of each row forward onto the
+// next free places and returning every segment it empties, but never past the tail segment or
+// the segment of the oldest waiting bound, and never while a request of the ring is issued.
+// Its writes wait in two entries per bank until the append leaves that bank free. A disabled
+// ring is flushed by the same walk, which frees the handle slots of its entries, clears their
+// valid bits and returns its segments.
 module umq_squeeze
   import umq_pkg::*;
 (
@@ -44,10 +45,20 @@ module umq_squeeze
   input  logic [SEGMENT_BITS-1:0]              record_scan_segment,
   input  logic [POSITION_BITS-1:0]             record_scan_position,
   input  logic                                 record_scan_end,
+  input  logic                                 record_copy_valid,
+  input  logic [SEGMENT_BITS-1:0]              record_copy_segment,
+  input  logic [POSITION_BITS-1:0]             record_copy_position,
+  input  logic [SEGMENT_BITS-1:0]              record_copy_source_segment,
+  input  logic [POSITION_BITS-4:0]             record_copy_source_row,
   output logic                                 unlink,
   output logic                                 scan_write,
   output logic [SEGMENT_BITS-1:0]              new_scan_segment,
   output logic [POSITION_BITS-1:0]             new_scan_position,
+  output logic                                 copy_write,
+  output logic [SEGMENT_BITS-1:0]              new_copy_segment,
+  output logic [POSITION_BITS-1:0]             new_copy_position,
+  output logic [SEGMENT_BITS-1:0]              new_copy_source_segment,
+  output logic [POSITION_BITS-4:0]             new_copy_source_row,
   output logic                                 flush_done,
 
   // Segment links and returns
@@ -60,9 +71,11 @@ module umq_squeeze
   output logic [SEQUENCE_BITS-1:0]             link_write_sequence,
   output logic                                 segment_return,
   output logic [SEGMENT_BITS-1:0]              segment_return_segment,
+  output logic                                 renumber_valid,
+  output logic [SEQUENCE_BITS-1:0]             renumber_sequence,
 
   // Valid map
-  output logic [ROW_BITS-1:0]                  valid_row,
+  output logic [2*SEGMENTS-1:0]                valid_select,
   input  logic [BANKS-1:0]                     valid_bits,
   output logic                                 valid_clear,
   output logic [ROW_BITS-1:0]                  valid_clear_row,
@@ -103,6 +116,10 @@ module umq_squeeze
   state_t state_next;
 
   logic                     urgent;
+  logic                     hold;
+  logic [6:0]               rest_count;
+  logic [RING_BITS-1:0]     rest_ring;
+  logic                     resting;
   logic [RING_BITS-1:0]     turn_ring;
   logic [1:0]               turn;
   logic [SEGMENT_BITS-1:0]  destination_segment;
@@ -111,6 +128,7 @@ module umq_squeeze
   logic [POSITION_BITS-1:0] source_position;
   logic [POSITION_BITS-1:0] end_position;
   logic [POSITION_BITS-1:0] scan_start;
+  logic                     resumed;
   logic                     placed;
   logic                     freed;
   logic [6:0]               remaining;
@@ -161,7 +179,8 @@ module umq_squeeze
                           && !(arrival_valid && arrival_ring == RING_BITS'(ring))
                           && !(stored_valid && stored_ring == RING_BITS'(ring));
       eligible[ring] = candidate[ring] && ring_enable[ring] && !flush_busy[ring]
-                       && !(head_valid && head_ring == RING_BITS'(ring));
+                       && ((arrival_waiting && !(resting && rest_ring == RING_BITS'(ring)))
+                           || !(head_valid && head_ring == RING_BITS'(ring)));
       eligible_after_turn[ring] = eligible[ring] && RING_BITS'(ring) >= turn_ring;
     end
   end
@@ -171,15 +190,62 @@ module umq_squeeze
 
   assign squeeze_wanted = (free_segments < squeeze_threshold) || arrival_waiting;
 
-  // Region of a pass: from scan up to the tail segment or the segment of the oldest waiting bound
+  // The record of the ring and its oldest waiting bound are copied in WAIT, and a pass
+  // starts from a copy taken with no request of the ring issued.
+  logic [SEQUENCE_BITS-1:0] snap_next_sequence;
+  logic [6:0]               snap_segments;
+  logic [SEGMENT_BITS-1:0]  snap_scan_segment;
+  logic [POSITION_BITS-1:0] snap_scan_position;
+  logic                     snap_scan_end;
+  logic                     snap_copy_valid;
+  logic [SEGMENT_BITS-1:0]  snap_copy_segment;
+  logic [POSITION_BITS-1:0] snap_copy_position;
+  logic [SEGMENT_BITS-1:0]  snap_copy_source_segment;
+  logic [POSITION_BITS-4:0] snap_copy_source_row;
+  logic                     snap_pin_valid;
+  logic [SEQUENCE_BITS-1:0] snap_pin_sequence;
+  logic                     snap_quiet;
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT) begin
+      snap_next_sequence <= record_next_sequence;
+    snap_segments <= record_segments;
+    snap_scan_segment <= record_scan_segment;
+    snap_scan_position <= record_scan_position;
+    snap_scan_end <= record_scan_end;
+    snap_copy_valid <= record_copy_valid;
+    snap_copy_segment <= record_copy_segment;
+    snap_copy_position <= record_copy_position;
+    snap_copy_source_segment <= record_copy_source_segment;
+    snap_copy_source_row <= record_copy_source_row;
+      snap_pin_valid <= pin_valid;
+      snap_pin_sequence <= pin_sequence;
+    end
+  end
+
+  // Region of a pass: from scan, or from where the last pass on the ring stopped if that
+  // is later, up to the tail segment or the segment of the oldest waiting bound. Between
+  // the destination and the source of a stopped pass there are only holes, so the next
+  // pass takes up both where they were.
   logic [POSITION_BITS-1:0] tail_start;
   logic [POSITION_BITS-1:0] pin_start;
   logic [POSITION_BITS-1:0] region_end;
+  logic                     resume;
+  logic [SEGMENT_BITS-1:0]  start_segment;
+  logic [POSITION_BITS-1:0] start_position;
+  logic [SEGMENT_BITS-1:0]  start_source_segment;
+  logic [POSITION_BITS-1:0] start_source_position;
   logic                     owner_slots;
 
-  assign tail_start = {record_next_sequence - 1'b1, 4'd0};
-  assign pin_start = {pin_sequence, 4'd0};
-  assign region_end = (pin_valid && position_before(pin_start, tail_start)) ? pin_start : tail_start;
+  assign tail_start = {snap_next_sequence - 1'b1, 4'd0};
+  assign pin_start = {snap_pin_sequence, 4'd0};
+  assign region_end = (snap_pin_valid && position_before(pin_start, tail_start)) ? pin_start : tail_start;
+  assign resume = snap_copy_valid && position_before(snap_scan_position, snap_copy_position);
+  assign start_segment = resume ? snap_copy_segment : snap_scan_segment;
+  assign start_position = resume ? snap_copy_position : snap_scan_position;
+  assign start_source_segment = resume ? snap_copy_source_segment : snap_scan_segment;
+  assign start_source_position = resume ? {snap_copy_source_row, 3'd0}
+                                        : {snap_scan_position[POSITION_BITS-1:3], 3'd0};
   assign owner_slots = ring_slots[owner_ring];
 
   // One row of the walk
@@ -196,6 +262,7 @@ module umq_squeeze
   logic                stop;
   logic                step;
   logic                crossing;
+  logic                unlinking;
 
   logic [1:0] reserved [BANKS];
   logic [1:0] buffer_count [BANKS];
@@ -204,12 +271,13 @@ module umq_squeeze
   assign offset = destination_position[3:0];
 
   // A row's valid bits are read one cycle before it is moved, which halves the rate of
-  // the walk but keeps the valid map read out of the grant path
+  // the walk but keeps the valid map read out of the grant path. The first row is read in
+  // the last WAIT cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       bits_ready <= 1'b0;
     end else begin
-      bits_ready <= (state == RUN || state == FLUSH_RUN) && !step;
+      bits_ready <= ((state == RUN || state == FLUSH_RUN) && !step) || (state == WAIT && state_next == RUN);
     end
   end
 
@@ -244,7 +312,12 @@ module umq_squeeze
   end
 
   assign need_read = source_bits != '0;
-  assign stop = (owner_yield && !urgent) || flush_busy[owner_ring] || (urgent && freed)
+
+  // A pass started for a waiting arrival holds back new requests of its ring until it has
+  // freed a segment or the arrival goes in. Otherwise a steady stream of requests to the ring
+  // would keep the squeeze out for good.
+  assign hold = urgent && arrival_waiting && !freed && !(resting && rest_ring == owner_ring);
+  assign stop = (owner_yield && !hold) || flush_busy[owner_ring]
                 || !position_before(source_position, end_position);
 
   // Flush rows wait until the slots of the previous one have all been freed
@@ -253,7 +326,7 @@ module umq_squeeze
   always_comb begin
     read_request = 1'b0;
     step = 1'b0;
-    if (state == RUN && bits_ready && !stop) begin
+    if (state == RUN && bits_ready && !stop && !renumber_valid) begin
       read_request = need_read && room;
       step = !need_read || (room && read_grant);
     end
@@ -264,9 +337,8 @@ module umq_squeeze
   end
 
   assign read_row = source_row;
-  assign valid_row = source_row;
   assign link_read_segment = source_segment;
-  assign read_priority = (urgent || state == FLUSH_RUN) && turn == 2'd3;
+  assign read_priority = ((urgent && arrival_waiting) || state == FLUSH_RUN) && turn == 2'd3;
 
   // Valid bits move with the entries at the grant
   logic [ROW_BITS-1:0] first_row;
@@ -277,30 +349,73 @@ module umq_squeeze
   assign second_row = offset[3] ? {source_segment, 1'b0} : {destination_segment, 1'b1};
   assign first_mask = ~((BANKS'(1) << offset[2:0]) - BANKS'(1));
 
-  assign valid_clear = step && need_read;
-  assign valid_clear_row = source_row;
-  assign valid_clear_mask = source_bits;
-  assign valid_set[0] = step && need_read && state == RUN;
-  assign valid_set[1] = valid_set[0];
-  assign valid_set_row[0] = first_row;
-  assign valid_set_row[1] = second_row;
-  assign valid_set_mask[0] = source_banks & first_mask;
-  assign valid_set_mask[1] = source_banks & ~first_mask;
+  // Valid bits, links, returns and the record change one cycle after the step, from
+  // registers. The walk itself moves at once.
+  logic                     set_pending;
+  logic [ROW_BITS-1:0]      first_pending_row;
+  logic [ROW_BITS-1:0]      second_pending_row;
+  logic [BANKS-1:0]         first_pending_mask;
+  logic [BANKS-1:0]         second_pending_mask;
+  logic                     return_pending;
+  logic [SEQUENCE_BITS-1:0] unlink_sequence;
 
-  // An emptied source segment behind the destination is unlinked
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_clear <= 1'b0;
+      set_pending <= 1'b0;
+      unlink <= 1'b0;
+      return_pending <= 1'b0;
+      renumber_valid <= 1'b0;
+    end else begin
+      valid_clear <= step && need_read;
+      set_pending <= step && need_read && state == RUN;
+      unlink <= unlinking;
+      return_pending <= unlinking || (state == FLUSH_RUN && step && source_position[3]);
+      renumber_valid <= unlink;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    valid_clear_row <= source_row;
+    valid_clear_mask <= source_bits;
+    first_pending_row <= first_row;
+    second_pending_row <= second_row;
+    first_pending_mask <= source_banks & first_mask;
+    second_pending_mask <= source_banks & ~first_mask;
+    link_write_segment <= destination_segment;
+    link_write_next <= link_read_next;
+    link_write_sequence <= link_read_sequence;
+    segment_return_segment <= source_segment;
+    unlink_sequence <= source_position[POSITION_BITS-1:4];
+    renumber_sequence <= unlink_sequence;
+  end
+
+  assign valid_set = {set_pending, set_pending};
+  assign valid_set_row = {second_pending_row, first_pending_row};
+  assign valid_set_mask = {second_pending_mask, first_pending_mask};
+
+  // An emptied source segment behind the destination is unlinked. Its sequence passes to
+  // the next segment: the ring record takes the new numbering with the unlink, the link
+  // table and the waiting bounds one cycle later, and the walk skips that cycle because it
+  // would read a link not yet renumbered.
   assign crossing = offset_sum[4];
-  assign unlink = state == RUN && step && source_position[3] && destination_segment != source_segment && !crossing;
+  assign unlinking = state == RUN && step && source_position[3] && destination_segment != source_segment
+                     && !crossing;
   assign link_write = unlink;
-  assign link_write_segment = destination_segment;
-  assign link_write_next = link_read_next;
-  assign link_write_sequence = link_read_sequence;
-  assign segment_return = unlink || (state == FLUSH_RUN && step && source_position[3]);
-  assign segment_return_segment = source_segment;
+  assign segment_return = return_pending;
 
-  assign scan_write = state == DRAIN && pipeline_empty && buffers_empty && !placed
-                      && position_before(scan_start, source_position);
+  // Scan moves over a pass that found only holes, unless the pass skipped part of the ring
+  logic drain_done;
+
+  assign drain_done = state == DRAIN && pipeline_empty && buffers_empty && !unlink && !renumber_valid;
+  assign scan_write = drain_done && !placed && !resumed && position_before(scan_start, source_position);
   assign new_scan_segment = source_segment;
   assign new_scan_position = source_position;
+  assign copy_write = drain_done;
+  assign new_copy_segment = destination_segment;
+  assign new_copy_position = destination_position;
+  assign new_copy_source_segment = source_segment;
+  assign new_copy_source_row = source_position[POSITION_BITS-1:3];
   assign flush_done = state == FLUSH_DRAIN && release_idle;
 
   always_comb begin
@@ -309,6 +424,29 @@ module umq_squeeze
       flush_clear[owner_ring] = 1'b1;
     end
   end
+
+  // The pointers of a pass are set from the record copy in one WAIT cycle, and the pass
+  // starts in the next if they enclose a region. Nothing can shrink the region meanwhile,
+  // because no request of the ring is issued.
+  logic region_checked;
+  logic region_short;
+  logic region_empty;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snap_quiet <= 1'b0;
+      region_checked <= 1'b0;
+    end else begin
+      snap_quiet <= state == WAIT && !owner_slots;
+      region_checked <= state == WAIT && !owner_slots && snap_quiet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    region_short <= snap_segments < 7'd2 || snap_scan_end;
+  end
+
+  assign region_empty = region_short || !position_before(source_position, end_position);
 
   // State
   always_comb begin
@@ -322,14 +460,10 @@ module umq_squeeze
         end
       end
       WAIT: begin
-        if (flush_busy[owner_ring] || (!urgent && (owner_yield || owner_slots))) begin
+        if (flush_busy[owner_ring] || (!hold && (owner_yield || owner_slots))) begin
           state_next = IDLE;
-        end else if (!owner_slots) begin
-          if (record_segments < 7'd2 || record_scan_end || !position_before(record_scan_position, region_end)) begin
-            state_next = IDLE;
-          end else begin
-            state_next = RUN;
-          end
+        end else if (!owner_slots && region_checked) begin
+          state_next = region_empty ? IDLE : RUN;
         end
       end
       RUN: begin
@@ -338,7 +472,7 @@ module umq_squeeze
         end
       end
       DRAIN: begin
-        if (pipeline_empty && buffers_empty) begin
+        if (drain_done) begin
           state_next = IDLE;
         end
       end
@@ -382,25 +516,87 @@ module umq_squeeze
     end
   end
 
+  // A ring on which a pass for a waiting arrival freed nothing is not held again for 64
+  // cycles. Otherwise its requests would pass one at a time while no segment comes back.
+  logic rest_start;
+
+  assign resting = rest_count != '0;
+  assign rest_start = (state == WAIT || state == DRAIN) && state_next == IDLE && urgent && !freed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rest_count <= '0;
+    end else if (rest_start) begin
+      rest_count <= 7'd64;
+    end else if (resting) begin
+      rest_count <= rest_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rest_start) begin
+      rest_ring <= owner_ring;
+    end
+  end
+
+  // The source row is also kept one-hot, which selects its valid bits without a decoder.
+  // Its 128 flops load through a clock gate, to keep the step off their data inputs.
+  logic                  select_load;
+  logic                  select_clk;
+  logic [2*SEGMENTS-1:0] start_select;
+  logic [2*SEGMENTS-1:0] link_select;
+  logic [2*SEGMENTS-1:0] head_select;
+
+  assign start_select = (2*SEGMENTS)'(1) << {start_source_segment, start_source_position[3]};
+  assign link_select = (2*SEGMENTS)'(1) << {link_read_next, 1'b0};
+  assign head_select = (2*SEGMENTS)'(1) << {record_head, 1'b0};
+  assign select_load = (state == WAIT && state_next != RUN) || state == FLUSH_START || step;
+
+  umq_clock_gate select_gate (
+    .clk         (clk),
+    .enable      (select_load),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    case (state)
+      WAIT: begin
+        valid_select <= start_select;
+      end
+      FLUSH_START: begin
+        valid_select <= head_select;
+      end
+      default: begin
+        valid_select <= source_position[3] ? link_select : valid_select << 1;
+      end
+    endcase
+  end
+
   // Walk pointers
   always_ff @(posedge clk) begin
     case (state)
-      WAIT: begin
-        destination_segment <= record_scan_segment;
-        destination_position <= record_scan_position;
-        source_segment <= record_scan_segment;
-        source_position <= {record_scan_position[POSITION_BITS-1:3], 3'd0};
-        end_position <= region_end;
-        scan_start <= record_scan_position;
-        placed <= 1'b0;
+      IDLE: begin
         freed <= 1'b0;
+      end
+      WAIT: begin
+        if (state_next != RUN) begin
+          destination_segment <= start_segment;
+          destination_position <= start_position;
+          source_segment <= start_source_segment;
+          source_position <= start_source_position;
+          end_position <= region_end;
+          scan_start <= snap_scan_position;
+          resumed <= resume;
+        end
+        placed <= 1'b0;
       end
       RUN: begin
         if (step) begin
           if (need_read) begin
             placed <= 1'b1;
           end
-          if (unlink) begin
+          if (unlinking) begin
             freed <= 1'b1;
           end
           if (!crossing) begin
@@ -414,6 +610,10 @@ module umq_squeeze
           end
           if (!source_position[3]) begin
             source_position <= {source_position[POSITION_BITS-1:4], 1'b1, 3'd0};
+          end else if (unlinking) begin
+            source_segment <= link_read_next;
+            source_position <= {source_position[POSITION_BITS-1:4], 4'd0};
+            end_position <= end_position - POSITION_BITS'(16);
           end else begin
             source_segment <= link_read_next;
             source_position <= {link_read_sequence, 4'd0};
@@ -556,7 +756,7 @@ module umq_squeeze
     end
   end
 
-  // Flushed slots are freed one per cycle
+  // Flushed slots are freed one per cycle, from a register
   logic [SLOT_BITS-1:0] flush_slots [BANKS];
   logic [2:0]           free_lane;
 
@@ -569,9 +769,19 @@ module umq_squeeze
     end
   end
 
-  assign slot_free_valid = flush_mask != '0;
-  assign slot_free = flush_slots[free_lane];
   assign release_idle = pipeline_empty && flush_mask == '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_free_valid <= 1'b0;
+    end else begin
+      slot_free_valid <= flush_mask != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_free <= flush_slots[free_lane];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -23,7 +23,7 @@ module umq_valid_map
   // Row reads
   input  logic [ROW_BITS-1:0]      scan_row,
   output logic [BANKS-1:0]         scan_bits,
-  input  logic [ROW_BITS-1:0]      squeeze_row,
+  input  logic [2*SEGMENTS-1:0]    squeeze_select,
   output logic [BANKS-1:0]         squeeze_bits
 );
 
@@ -85,6 +85,12 @@ module umq_valid_map
   end
 
   assign scan_bits = valid[scan_row];
-  assign squeeze_bits = valid[squeeze_row];
+
+  always_comb begin
+    squeeze_bits = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      squeeze_bits = squeeze_bits | (valid[row] & {BANKS{squeeze_select[row]}});
+    end
+  end
 
 endmodule
