@@ -183,3 +183,19 @@ first drafted. Rule numbers refer to the section Ordering rules and interlocks o
        S4 hole bypass to the squeeze instead.
      - Pipeline model (patch ``squeeze_without_hole_bypass``), with the bypass form of the
        fix. No bench test reproduces this trace, so only the model covers it.
+   * - W1
+     - Squeeze starved under full scan traffic. A pass that started before an arrival began
+       waiting gets only the read slots that scans leave, so scans that take every slot could
+       hold it. Found by reading the RTL and not reproduced.
+     - medium
+     - None yet. Open, and listed among the open items.
+     - No bench test yet. ``test=squeeze`` covers passes that start while an arrival waits.
+   * - W2
+     - Bounds raised after a retirement or a release are barely exercised. The bench's runs
+       reach these events zero to one times each, so the raise of a waiting request's bound
+       rests on reasoning.
+     - medium
+     - The rule is built (rules on retirement and release). A directed case is missing: a
+       request waiting with ``res_ready`` low while its ring's head retires or the ring
+       empties.
+     - Open, listed among the open items.

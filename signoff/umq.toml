@@ -58,6 +58,23 @@ lib = { typical = "build/views/fakeregfile_128x64_nopower.lib" }
 [power]
 macro_mw = { fakeregfile_128x64 = 2.0 }
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each taken by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*reg_bridge*request", "*reg_bridge*acknowledge", "*reg_bridge*ready"]
+reason = "four-phase request and acknowledge of the register bridge, and the clk side's ready level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*regring*access_write*", "*regring*access_address*", "*reg_bridge*response_data*", "*reg_bridge*response_error"]
+reason = "address, data and response are held stable while the synchronized request or acknowledge is up"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
