@@ -186,16 +186,21 @@ first drafted. Rule numbers refer to the section Ordering rules and interlocks o
    * - W1
      - Squeeze starved under full scan traffic. A pass that started before an arrival began
        waiting gets only the read slots that scans leave, so scans that take every slot could
-       hold it. Found by reading the RTL and not reproduced.
+       hold it. Found by reading the RTL.
      - medium
-     - None yet. Open, and listed among the open items.
-     - No bench test yet. ``test=squeeze`` covers passes that start while an arrival waits.
+     - No change. A directed case could not make it happen: with a pass on a ring of 240
+       holes, the free list at the reserve and multi-row scans of another ring offered every
+       cycle, the longest arrival wait was 30 cycles. The reading is kept as an open item,
+       since other traffic patterns were not tried.
+     - ``test=squeeze`` (the case after the half-empty ring)
    * - W2
-     - Bounds raised after a retirement or a release are barely exercised. The bench's runs
-       reach these events zero to one times each, so the raise of a waiting request's bound
-       rests on reasoning.
+     - Bounds raised after a retirement or a release were barely exercised. The runs reached
+       these events zero to one times each.
      - medium
-     - The rule is built (rules on retirement and release). A directed case is missing: a
-       request waiting with ``res_ready`` low while its ring's head retires or the ring
-       empties.
-     - Open, listed among the open items.
+     - The rules are built. A directed case now holds three requests of a ring in the queue
+       with ``res_ready`` low while the ring's head segment retires, the ring empties, or both,
+       with new arrivals racing the event, over 48 rounds. The release raise is shown to
+       matter (a copy with the raise one segment off fails). The retire raise is exercised
+       but no port-visible result depends on it, because a waiting request's bound cannot lie
+       inside a retiring head segment.
+     - ``test=ordering`` (the rounds at its end)

@@ -654,31 +654,31 @@ about 50,000 placed instances with about 10,000 flops. The full flow at the SS c
      - ``RINGS`` = 16
      - ``RINGS`` = 24
    * - Cells after synthesis
-     - about 97,000
+     - 99,333
      - about 93,000
    * - Standard cells after placement and repair, without taps and fill
-     - 92,941
+     - 94,493
      - 102,165
    * - Cell area
-     - 12,628 um2
+     - 12,758 um2
      -
    * - Flops
-     - 12,101
+     - 12,113
      -
    * - Scan flops
-     - 12,096
+     - 12,108
      -
    * - Flops on ``ring_clk``
      - 167
      -
    * - SLVT share of the instances
-     - 18.5%
+     - 20.7%
      -
    * - Utilization of the 194.4 x 162.0 um core
-     - 51.4%
+     - 51.8%
      -
    * - Placed WNS and TNS at SS
-     - +0.9 ps, 0
+     - +8.2 ps, 0
      -
 
 The 24-ring figures come from the first placement, on an earlier revision of the RTL.
@@ -695,7 +695,7 @@ Die
 
 The core is 194.4 x 162.0 um (3,600 sites by 600 rows, 1.2:1) inside a 2.16 um margin, which
 gives a die of 198.72 x 166.32 um. It was sized for 50% utilization at the measured cell
-area, and the placement at 16 rings lands at 51.4%.
+area, and the placement at 16 rings lands at 51.8%.
 
 .. list-table::
    :header-rows: 1
@@ -704,13 +704,13 @@ area, and the placement at 16 rings lands at 51.4%.
    * - Item
      - Area
    * - Standard cells after placement and repair, 16 rings
-     - 12,628 um2
+     - 12,758 um2
    * - 12 macros at 8.36 x 33.6 um (LEF outline)
      - 3,371 um2
    * - Core
      - 31,493 um2
    * - Utilization with tap cells
-     - 51.4%
+     - 51.8%
 
 The outline is fixed at RTL freeze, which has not been declared yet. Note that the macro's
 Liberty area (275.2 um2) is smaller than its LEF outline, and the floorplan uses the outline.
@@ -958,10 +958,10 @@ clocks run at their functional periods. In ``shift``, ``scan_en`` is held at 1 a
 run at 10 ns. The implementation flow uses a third constraint set with ``scan_en`` left free,
 so that shift paths are timed and get hold repair.
 
-Scan flops are inserted at synthesis and stitched into eight chains after placement, and the
-RTL ties ``scan_out`` to 0. Of the 12,101 flops, 12,096 are scan flops and 167 are on
+Scan flops replace the plain flops after the floorplan and are stitched into eight chains
+after global placement, and the RTL ties ``scan_out`` to 0. Of the 12,113 flops, 12,108 are scan flops and 167 are on
 ``ring_clk``. Chains 0 to 6 hold the ``clk`` scan flops, cut into seven strips of equal count
-from west to east, about 1,700 per chain. Chain 7 holds the ``ring_clk`` scan flops. The
+from west to east, about 1,710 per chain. Chain 7 holds the ``ring_clk`` scan flops. The
 macros are not on the chains.
 
 Timing budget
@@ -998,7 +998,7 @@ the new pins in the south-west, which is why the western half of the south edge 
 without pins.
 
 Inside the block a stage has 1,111 - 33 = 1,078 ps before flop overheads and the 5% OCV
-derate. The tight stages are kept short as follows, and the placed WNS at SS is +0.9 ps with
+derate. The tight stages are kept short as follows, and the placed WNS at SS is +8.2 ps with
 a TNS of 0.
 
 .. list-table::

@@ -1121,6 +1121,101 @@ module umq_tb;
       wait_quiet();
       for (int k = model.count(rings - 1); k > 0; k--) push_take_oldest(rings - 1);
       wait_quiet();
+
+      // Requests wait with results held while their ring's head segment retires, the ring
+      // empties, or both, at several fill levels, with arrivals close behind or after
+      measure_stall(0);
+      segments_freed_while_held = 0;
+      for (int round = 0; round < 48; round++) begin
+        int ring;
+        int stored;
+        int taken_before;
+        int takers;
+        int delay;
+        int head_left;
+        ring = 1 + round % (rings - 1);
+        delay = round % 2 == 0 ? -1 : (round / 2) % 8;
+        case (round % 3)
+          0: begin
+            stored = 16 * (2 + round % 3) - round % 5;
+            head_left = 1 + round % 6;
+            taken_before = 16 * (round % (1 + round % 3)) + 16 - head_left;
+            takers = head_left;
+          end
+          1: begin
+            stored = 1 + (7 * round) % 40;
+            takers = stored < 1 + round % 6 ? stored : 1 + round % 6;
+            taken_before = stored - takers;
+          end
+          default: begin
+            stored = 16 * (1 + round % 2) + 1 + round % 4;
+            takers = 1 + round % 3 + 1 + round % 4;
+            taken_before = stored - takers;
+          end
+        endcase
+        wait_across_head_move(round, ring, stored, taken_before, takers, delay);
+      end
+      $display("held rounds: %0d segments returned while requests waited", segments_freed_while_held);
+    endtask
+
+    // The takers and the waiting requests go in with results held. The takers are admitted
+    // and empty the head segment, or the whole ring, while the three requests after them and
+    // a filler at the head of the request queue wait for result credits. A negative delay
+    // reads STATUS before the arrivals, so the segments returned meanwhile are counted.
+    static int segments_freed_while_held = 0;
+
+    static task wait_across_head_move(int round, int ring, int stored, int taken_before, int takers, int delay);
+      int free_before;
+      int free_during;
+      int free_slots;
+      int fillers;
+      logic [31:0] tag_base;
+      logic [31:0] late_tag;
+
+      // Ring setup
+      tag_base = 32'h0e00_0000 + (round << 8);
+      late_tag = 32'h0eff_0000 + round;
+      for (int k = 0; k < stored; k++) push_arrival(ring, k % 3, tag_base + k, k % 4);
+      wait_arrivals(2000, "held rounds setup");
+      for (int k = 0; k < taken_before; k++) push_take_oldest(ring);
+      wait_quiet();
+      read_status(free_before, free_slots);
+
+      // Takers, then the waiting requests
+      res_ready_mode = READY_LOW;
+      fillers = stall_count - 4 - takers;
+      for (int k = 0; k < fillers; k++) push_take_oldest(0);
+      for (int k = 0; k < takers; k++) push_take_oldest(ring);
+      push_take_oldest(0);
+      push_take_oldest(ring);
+      push_request(ring, 0, 1'b0, late_tag, 32'hffff_ffff);
+      push_request(ring, 1, 1'b0, 32'h0, 32'h0);
+      while (request_queue.size() != 0) @(posedge clk);
+
+      if (delay < 0) begin
+        wait_request_stall();
+        read_status(free_during, free_slots);
+        if (free_during > free_before) segments_freed_while_held += free_during - free_before;
+        delay = 0;
+      end
+
+      // Arrivals behind the waiting requests
+      for (int k = 0; k < 3 + round % 18; k++) begin
+        push_arrival(ring, k % 3, k % 2 ? late_tag : tag_base + 8'hf0 + k, k % 4, cycle + 1 + delay + k % 2);
+      end
+      wait_arrivals(400, "arrivals while requests wait");
+      cycles(20);
+      if (request_queue.size() != 0 || outstanding < 4) begin
+        fail($sformatf("held round %0d: %0d requests not accepted, %0d in flight", round, request_queue.size(),
+                       outstanding));
+      end
+
+      // Release and drain
+      res_ready_mode = READY_ALWAYS;
+      push_request(ring, 0, 1'b0, late_tag, 32'hffff_ffff);
+      wait_quiet();
+      for (int k = model.count(ring); k >= 0; k--) push_take_oldest(ring);
+      wait_quiet();
     endtask
 
     // Limits run
@@ -1324,6 +1419,18 @@ module umq_tb;
       for (int k = model.count(4); k > 0; k--) push_take_oldest(4);
       wait_quiet(20000, "drain of the half-empty ring");
 
+      // The same ring while long misses of ring 5 ask for a row on every cycle
+      queue_reset(12);
+      set_config(0);
+      for (int k = 0; k < 480; k++) push_arrival(4, 1, 32'h0d00_0000 + k, k % 4);
+      for (int k = 0; k < 1024; k++) push_arrival(5, 1, 32'h0d10_0000 + k, k % 4);
+      fill_until_stall(200, 4000, "half-empty ring behind scans setup");
+      for (int k = 1; k < 480; k += 2) push_request(4, 1, 1'b0, 32'h0d00_0000 + k, 32'hffff_ffff);
+      wait_quiet(60000, "half-empty ring behind scans");
+      squeeze_against_stream(4, 6, "half-empty ring behind scans of ring 5", 5);
+      for (int k = model.count(4); k > 0; k--) push_take_oldest(4);
+      wait_quiet(20000, "drain of the half-empty ring");
+
       // Ring 3 is squeezed just above the segments of ring 2, at several depths. A request of
       // ring 2 bounded halfway through its tail segment must miss the later arrivals there.
       foreach (depths[index]) begin
@@ -1426,13 +1533,14 @@ module umq_tb;
     endtask
 
     // Arrivals wait for a segment while missing requests keep the scan busy on the ring
-    static task squeeze_against_stream(int ring, int arrival_ring, string what);
+    static task squeeze_against_stream(int ring, int arrival_ring, string what, int stream_ring = -1);
       int free_segments;
       int free_slots;
+      if (stream_ring < 0) stream_ring = ring;
       read_status(free_segments, free_slots);
       $display("%s: %0d messages in ring %0d, %0d free segments, %0d free slots", what, model.count(ring), ring,
                free_segments, free_slots);
-      start_stream(ring, 32'hdead_beef);
+      start_stream(stream_ring, 32'hdead_beef);
       cycles(200);
       max_arrival_wait = 0;
       for (int k = 0; k < 48; k++) push_arrival(arrival_ring, 0, 32'h0e00_0000 + k, k % 4);
@@ -1440,7 +1548,7 @@ module umq_tb;
         @(posedge clk);
         if (arrival_offer_edge != 0 && cycle - arrival_offer_edge > ARRIVAL_WAIT_LIMIT) begin
           fail($sformatf("%s: an arrival has waited %0d cycles for a segment while requests stream to ring %0d",
-                         what, cycle - arrival_offer_edge, ring));
+                         what, cycle - arrival_offer_edge, stream_ring));
         end
       end
       $display("%s: longest arrival wait %0d cycles", what, max_arrival_wait);
