@@ -20,8 +20,8 @@ tree, routing, GDS and the whole sign-off run are not done yet, so most sign-off
 not been run. RTL freeze has not been declared. Open items, each with its reason, are in
 signoff/pending. Among them: the placed count is nearly twice the planned 50,000 instances
 even at 16 rings, because most of the logic is per entry and does not scale with the ring
-count, and two weaknesses found by reading the RTL (W1 and W2 in doc/design_review.rst) have
-no test yet.
+count, and a possible squeeze starvation found by reading the RTL (W1 in
+doc/design_review.rst), which a directed case did not reproduce.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,7 +55,8 @@ for `make model` only, rumur from Debian.
 
 This runs the lock, design, bench and mutant checks of `signoff` on the RTL, the flow
 through global placement at full size, `signoff run --early` on the placed database, and
-the floorplan check with its own failing case. CI runs it through `.ci/run`.
+the floorplan check with its own failing case. CI runs it through `.ci/run`. On a clean
+clone it takes about 35 minutes, most of it the global placement of the full design.
 
 Other targets: `make bench`, `make mutants`, `make model` (the Murphi models, outside CI),
 `make -f flow.mk place` (through detailed placement), `make -f flow.mk report-place`.
