@@ -9,37 +9,55 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/umq/base
 # config, so the list is given on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+# Sources, mirrored by content
+# A fresh checkout gives every file a new date. The flow reads a copy that rsync rewrites only
+# where the content differs, so a stage reruns when its inputs change, not when their dates do.
+FLOW_SOURCE := $(FLOW_WORK)/source
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCE)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan global-place place check-global-place check-place report-place \
+.PHONY: sources synth floorplan global-place place cts route final check-global-place check-place report-place \
 	check-floorplan test-check-floorplan early
 
+sources:
+	mkdir -p $(FLOW_SOURCE)
+	rsync -rc --delete design.json rtl constraints flow $(FLOW_SOURCE)/
+
 # Stages
-synth:
+synth: sources
 	$(ORFS) synth
 
-floorplan:
+floorplan: sources
 	$(ORFS) floorplan
 
-global-place:
+global-place: sources
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(MAKE) -f flow.mk check-global-place
 
-place:
+place: sources
 	$(ORFS) place
 	$(MAKE) -f flow.mk check-place
 
+cts: sources
+	$(ORFS) cts
+
+route: sources
+	$(ORFS) route
+
+final: sources
+	$(ORFS) finish
+
 # Checks and reports
-check-global-place:
+check-global-place: sources
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_design.tcl RUN_LOG_NAME_STEM=3_3_check \
 		UMQ_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb UMQ_CHECK_LEGAL=0
 
-check-place:
+check-place: sources
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_design.tcl RUN_LOG_NAME_STEM=3_5_check \
 		UMQ_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb UMQ_CHECK_LEGAL=1
 
-report-place:
+report-place: sources
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 		UMQ_CHECK_ODB=$(FLOW_RESULTS)/3_place.odb UMQ_REPORT=$(FLOW_REPORTS)/3_place_paths.rpt
 

@@ -693,27 +693,32 @@ Floorplan
 Die
 ~~~
 
-The core is 194.4 x 162.0 um (3,600 sites by 600 rows, 1.2:1) inside a 2.16 um margin, which
-gives a die of 198.72 x 166.32 um. It was sized for 50% utilization at the measured cell
-area, and the placement at 16 rings lands at 51.8%.
+The outline was fixed at RTL freeze from the placement at 16 rings on the earlier outline. It
+held 12,780 um2 of standard cells, 174 um2 of tap cells and 3,371 um2 of macros. At 50%
+utilization these need 32,656 um2 of core, and at 1.2:1 that is 197.96 x 164.97 um, which is
+rounded to whole sites and rows.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Area
+     - Value
    * - Standard cells after placement and repair, 16 rings
-     - 12,758 um2
+     - 12,780 um2
+   * - Tap cells
+     - 174 um2
    * - 12 macros at 8.36 x 33.6 um (LEF outline)
      - 3,371 um2
-   * - Core
-     - 31,493 um2
-   * - Utilization with tap cells
-     - 51.8%
+   * - Core, 3,666 sites by 611 rows
+     - 197.964 x 164.970 um (32,658 um2)
+   * - Die, with a 2.16 um margin
+     - 202.284 x 169.290 um (34,245 um2)
+   * - Utilization of the placement on the frozen outline
+     - 50.0%
 
-The outline is fixed at RTL freeze, which has not been declared yet. Note that the macro's
-Liberty area (275.2 um2) is smaller than its LEF outline, and the floorplan uses the outline.
+The macro's Liberty area (275.2 um2) is smaller than its LEF outline, and the floorplan uses
+the outline. The clock tree, hold buffers and routing repair come on top of the 50%.
 
 Macros
 ~~~~~~
