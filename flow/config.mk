@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = umq
 export PLATFORM = asap7
 
 UMQ_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
-UMQ_FLOW := $(UMQ_ROOT)/flow
+export UMQ_FLOW := $(UMQ_ROOT)/flow
 KIT := $(FLOW_HOME)/platforms/asap7
 
 # Sources, as design.json lists them
@@ -38,11 +38,11 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Floorplan
-# The first synthesis at RINGS = 24 gives 11,100 um2 of cells. With 830 um2 more for scan,
-# 10% for repair and 3,370 um2 of macros, 50% utilization needs 31,400 um2 of core: 3600 sites
-# by 600 rows (194.4 x 162.0 um, 1.2:1), inside a 2.16 um margin.
-export DIE_AREA = 0 0 198.72 166.32
-export CORE_AREA = 2.16 2.16 196.56 164.16
+# Outline frozen with the RTL. The placement at 16 rings holds 12,780 um2 of cells, 174 um2 of
+# taps and 3,371 um2 of macros, so 50% utilization needs 32,656 um2 of core: 3666 sites by
+# 611 rows (197.964 x 164.97 um, 1.2:1), inside a 2.16 um margin.
+export DIE_AREA = 0 0 202.284 169.29
+export CORE_AREA = 2.16 2.16 200.124 167.13
 export FOOTPRINT_TCL = $(UMQ_FLOW)/pins.tcl
 export UMQ_PINS_WEST = arr_*
 export UMQ_PINS_NORTH = req_*
@@ -65,6 +65,11 @@ export POST_DETAIL_PLACE_TCL = $(UMQ_FLOW)/place_finish.tcl
 export TNS_END_PERCENT = 10
 
 # Clock tree
+# A tree of SLVT BUFx12 on M5. With LVT buffers the latest register was clocked 452 ps after
+# the pin at SS, and with SLVT 380 ps.
+export PRE_CTS_TCL = $(UMQ_FLOW)/clock_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12_ASAP7_75t_SL \
+	-buf_list BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UMQ_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -73,8 +78,13 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Final report
+# Final report and GDS
+# The register file's GDS is an empty stub, so the merge takes it as a black box.
 export PRE_FINAL_REPORT_TCL = $(UMQ_FLOW)/final_report.tcl
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Sign-off judges timing, so the flow's metrics reports are left out.
+export SKIP_REPORT_METRICS = 1
 
 # Own scripts and constraints as prerequisites, so that a change reruns its stage
 UMQ_RESULTS := $(or $(WORK_HOME),.)/results/asap7/umq/$(or $(FLOW_VARIANT),base)
@@ -83,4 +93,7 @@ $(UMQ_RESULTS)/2_1_floorplan.odb: $(UMQ_FLOW)/scan_swap.tcl
 $(UMQ_RESULTS)/3_3_place_gp.odb: $(UMQ_FLOW)/scan_stitch.tcl
 $(UMQ_RESULTS)/3_4_place_resized.odb: $(UMQ_FLOW)/place_repair.tcl
 $(UMQ_RESULTS)/3_5_place_dp.odb: $(UMQ_FLOW)/place_finish.tcl
+$(UMQ_RESULTS)/4_1_cts.odb: $(UMQ_FLOW)/clock_prepare.tcl $(UMQ_FLOW)/clock_balance.tcl \
+	$(UMQ_FLOW)/clock_macros.tcl \
+	$(UMQ_FLOW)/post_cts.tcl
 
