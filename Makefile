@@ -9,6 +9,7 @@ all: bench
 
 include flow.mk
 include gates.mk
+include layout.mk
 
 macro-views: $(MACRO_VIEW)
 
@@ -56,7 +57,9 @@ signoff: macro-views
 	$(MAKE) views
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) || status=1; \
-	for check in scan-sim reset-sim; do $(MAKE) $$check || status=1; done; \
+	for check in scan-sim reset-sim check-layout; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) check-clock-tree ODB=$(FLOW_RESULTS)/6_final.odb \
+		SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef SPEF_FAST=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 clean:

@@ -829,7 +829,10 @@ The standard cell rows get M1 and M2 rails. Straps on M5 (vertical) and M6 (hori
 5.4 um pitch, carry the current across the core. M7 is a signal layer, and it carries only
 narrow stripes at a 10.8 um pitch that join M6 to the mesh on M8 and M9, which carries the
 block's supply pins. The macro brings VDD and VSS out as horizontal M4 stripes over its full
-width, and M5 straps at a 2.7 um pitch cross each macro and meet the core's M6. Signal routing
+width, and M5 straps at a 2.7 um pitch cross each macro and meet the core's M6. The core grid
+keeps 3 um from every macro. With the usual 2 um, a core M5 strap pair stood 2.6 um from the
+pin edge of four entry macros, and its via stacks down to the rails left the macro pins no
+escape on M4. Signal routing
 uses M2 to M7.
 
 The grid must hold the static drop within 2% per rail, with 2.0 mW per macro
@@ -926,6 +929,35 @@ register leaves must stay within 80 ps, which leaves about 25 ps of register spr
 one-stage offset. The clock tree run reports both figures. If both cannot be met, the macros
 are balanced with the registers and about 1,700 hold cells are counted in the size.
 
+As built, the register tree is the flow's tree builder with SLVT ``BUFx12`` on M5, in four
+steps that the clock scripts add around it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What it does and why
+   * - Clock gates sized
+     - Every ``ICGx1`` of the RTL becomes an SLVT ``ICGx3`` before the tree is built, so that a
+       gate drives its 16 registers without two buffer levels behind it.
+   * - Clock input buffer
+     - A ``BUFx16f`` at the ``clk`` pin drives the 80 um to the tree's root. The port's own
+       driver took 111 ps at SS to charge that wire.
+   * - Gated branches balanced
+     - The tree builder balances gated against free branches in whole delay buffers, which
+       left the registers spread over 97 ps at SS. Each clock gate whose registers begin more
+       than 60 ps ahead of the latest register gets ``BUFx2`` cells ahead of its clock pin.
+   * - Register files hung
+     - Each macro gets a ``BUFx12`` beside its clock pins, whose 50 fF would otherwise slow a
+       leaf net, and the buffer's input joins the ungated net that best meets the offset and
+       skew targets above, with a skew miss weighed ten times an offset miss.
+
+With 60 ps of register spread at SS the offset of 30 ps at FF cannot be had within 80 ps of
+skew, so the macros are balanced with the registers, as the fallback above says, and the flow's
+hold repair pads the macro inputs. The run record ``runs/clock_tree.rst`` gives
+the figures of each step.
+
 The whole tree, registers and macro clock pins, must stay within 350 ps of insertion delay
 and 80 ps of skew at every corner. The parser and DMA neighbours are balanced to the same
 figure and the top level adds no delay, so port registers must stay within 5% of the period
@@ -964,8 +996,28 @@ run at 10 ns. The implementation flow uses a third constraint set with ``scan_en
 so that shift paths are timed and get hold repair.
 
 Scan flops replace the plain flops after the floorplan and are stitched into eight chains
-after global placement, and the RTL ties ``scan_out`` to 0. Of the 12,113 flops, 12,108 are scan flops and 167 are on
-``ring_clk``. Chains 0 to 6 hold the ``clk`` scan flops, cut into seven strips of equal count
+after global placement, and the RTL ties ``scan_out`` to 0. Of the 12,113 flops, 12,108 are
+scan flops and 167 of them are on ``ring_clk``. The five flops left out are the first stages
+of the synchronizers, which sample asynchronous inputs and must take nothing else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Synchronizer
+     - Input
+   * - ``clk_reset_sync``
+     - ``rst_n``
+   * - ``ring_reset_sync``
+     - ``ring_rst_n``
+   * - ``reg_bridge.request_sync``
+     - request level from the ``ring_clk`` side
+   * - ``reg_bridge.acknowledge_sync``
+     - acknowledge level from the ``clk`` side
+   * - ``reg_bridge.ready_sync``
+     - ready level from the ``clk`` side
+
+No chain starts or ends on a first stage. Chains 0 to 6 hold the ``clk`` scan flops, cut into seven strips of equal count
 from west to east, about 1,710 per chain. Chain 7 holds the ``ring_clk`` scan flops. The
 macros are not on the chains.
 
@@ -1111,3 +1163,44 @@ power. The bench reports these figures.
      - 8.000
 
 In the mutation runs the bench catches 29 of 30 and 20 of 20 mutants.
+
+Gate-level and layout checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four scripts of our own cover the targets that ``signoff`` does not measure. Each prints one
+``PASS`` or ``FAIL`` line per item, exits non-zero on a miss or on anything it cannot read,
+and has a failing case that breaks a copy of its input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Target
+     - Passes when
+     - Failing case
+   * - ``scan-sim``
+     - With ``scan_en`` high and both clocks running, a walking one, alternating bits and a
+       pseudo-random run come out of every ``scan_out`` delayed by the chain's length, with the
+       chain's polarity (Verilator, final netlist)
+     - ``test-scan-sim``: two flops of chain 3 swap scan inputs
+   * - ``reset-sim``
+     - With every flop and register-file word at X, no valid or ready output is X or Z from
+       the third clock edge after reset, over 600 ``clk`` edges with a few transfers and two
+       register reads (Icarus, final netlist)
+     - ``test-reset-sim``: the D pin of the flop behind ``req_ready`` is left open
+   * - ``check-clock-tree``
+     - Insertion delay at most 350 ps and skew at most 80 ps over the registers and the 24
+       register-file clock pins, at SS and at FF, each corner in its own session, and the
+       register-file offset of this section
+     - ``test-check-clock-tree``: one register file behind ten more buffers, and one clock pin
+       cut off the tree
+   * - ``check-layout``
+     - Frozen outline, macro orientation, pin edges with the south-west half free, supply
+       pins on M8 and M9, and an SLVT share of at most 28% of the standard cells of class CORE
+     - ``test-check-layout``: cells swapped to SLVT until 30% are, and one macro turned
+
+The clock check keeps the constraints' 5% derates, so at SS it takes each sink's late
+arrival and at FF its early one, as the timing sees them. The SLVT share counts logic, flops
+and every buffer, clock and hold buffers included, and leaves out taps, fill, decap and tie
+cells. The cell models of the gate-level runs are made from the kit's Liberty files at build
+time, with a clock-gate model of our own.

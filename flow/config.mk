@@ -89,7 +89,9 @@ export SKIP_REPORT_METRICS = 1
 # Own scripts and constraints as prerequisites, so that a change reruns its stage
 UMQ_RESULTS := $(or $(WORK_HOME),.)/results/asap7/umq/$(or $(FLOW_VARIANT),base)
 $(UMQ_RESULTS)/1_synth.odb: $(wildcard $(UMQ_ROOT)/constraints/*.sdc)
-$(UMQ_RESULTS)/2_1_floorplan.odb: $(UMQ_FLOW)/scan_swap.tcl
+$(UMQ_RESULTS)/2_1_floorplan.odb: $(UMQ_FLOW)/scan_swap.tcl $(UMQ_FLOW)/pins.tcl
+$(UMQ_RESULTS)/2_2_floorplan_macro.odb: $(UMQ_FLOW)/macros.tcl
+$(UMQ_RESULTS)/2_4_floorplan_pdn.odb: $(UMQ_FLOW)/pdn.tcl
 $(UMQ_RESULTS)/3_3_place_gp.odb: $(UMQ_FLOW)/scan_stitch.tcl
 $(UMQ_RESULTS)/3_4_place_resized.odb: $(UMQ_FLOW)/place_repair.tcl
 $(UMQ_RESULTS)/3_5_place_dp.odb: $(UMQ_FLOW)/place_finish.tcl

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Floorplan and scan targets of the umq block, held against the flow settings and a placed database
+# Floorplan, cell mix and scan targets of the umq block, held against the flow settings and a database
 
 import argparse
 import fnmatch
@@ -15,6 +15,8 @@ PIN_SIDES = {
 UTILIZATION_PCT = 50.0
 UTILIZATION_TOLERANCE_PCT = 5.0
 ASPECT_RATIO = 1.2
+ASPECT_TOLERANCE = 0.02
+SLVT_SHARE_PCT = 28.0
 HALO_UM = 2.0
 CHANNEL_UM = 12.0
 SIGNAL_LAYERS = ("M2", "M7")
@@ -29,6 +31,17 @@ results = []
 def report(item, passed, detail):
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'}  {item:<18} {detail}")
+
+
+def note(item, detail):
+    print(f"INFO  {item:<18} {detail}")
+
+
+def box_setting(settings, name):
+    values = [float(value) for value in settings.get(name, "").split()]
+    if len(values) != 4:
+        raise RuntimeError(f"{name} is not set to four numbers in the settings")
+    return values
 
 
 def read_settings(path):
@@ -52,10 +65,16 @@ def check_settings(settings):
             wrong.append(f"{side.lower()} has {settings.get(f'UMQ_PINS_{side}')!r}")
     report("pin side settings", not wrong, "; ".join(wrong) or "as specified")
 
-    core = [float(value) for value in settings.get("CORE_AREA", "0 0 0 0").split()]
+    core = box_setting(settings, "CORE_AREA")
     width, height = core[2] - core[0], core[3] - core[1]
     ratio = width / height if height else 0.0
-    report("outline", abs(ratio - ASPECT_RATIO) < 0.02, f"core {width:.3f} x {height:.3f} um, {ratio:.3f}:1")
+    inside = True
+    if "DIE_AREA" in settings:
+        die = box_setting(settings, "DIE_AREA")
+        inside = die[0] <= core[0] < core[2] <= die[2] and die[1] <= core[1] < core[3] <= die[3]
+    report("outline", abs(ratio - ASPECT_RATIO) < ASPECT_TOLERANCE and inside,
+           f"core {width:.3f} x {height:.3f} um, {ratio:.3f}:1"
+           + ("" if inside else f", not inside the die {die}"))
 
     halo = (settings.get("MACRO_ROWS_HALO_X"), settings.get("MACRO_ROWS_HALO_Y"))
     report("halo setting", all(value and float(value) == HALO_UM for value in halo), f"{halo[0]} x {halo[1]} um")
@@ -119,27 +138,86 @@ def shift_loads(net):
     return found
 
 
-def check_database(odb_path, settings, legalized):
+def physical_only(master):
+    return master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or master.getName().startswith(
+        ("TAPCELL", "FILLER", "DECAP"))
+
+
+def check_outline(block, settings):
+    dbu = block.getDbUnitsPerMicron()
+    die, core = block.getDieArea(), block.getCoreArea()
+    frozen_die = [round(value * dbu) for value in box_setting(settings, "DIE_AREA")]
+    frozen_core = [round(value * dbu) for value in box_setting(settings, "CORE_AREA")]
+    site = block.getRows()[0].getSite()
+    # The floorplan snaps the core to whole sites and rows, so it may move by less than one of each.
+    slack = (site.getWidth(), site.getHeight(), site.getWidth(), site.getHeight())
+    die_box = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+    core_box = (core.xMin(), core.yMin(), core.xMax(), core.yMax())
+    problems = []
+    if any(abs(actual - frozen) > 1 for actual, frozen in zip(die_box, frozen_die)):
+        problems.append(f"die is {[value / dbu for value in die_box]}, frozen {settings['DIE_AREA']}")
+    if any(abs(actual - frozen) >= step for actual, frozen, step in zip(core_box, frozen_core, slack)):
+        problems.append(f"core is {[value / dbu for value in core_box]}, frozen {settings['CORE_AREA']}")
+    ratio = core.dx() / core.dy()
+    if abs(ratio - ASPECT_RATIO) >= ASPECT_TOLERANCE:
+        problems.append(f"core is {ratio:.3f}:1")
+    report("frozen outline", not problems,
+           "; ".join(problems) or f"die and core as frozen, core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, "
+           f"{ratio:.3f}:1")
+
+
+def check_cells(block, insts, final):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+
+    # Utilization
+    # Fill and decap are left out, because after routing they cover every free site.
+    counted = [inst for inst in insts if inst.getMaster().getType() != "CORE_SPACER"
+               and not inst.getMaster().getName().startswith(("FILLER", "DECAP"))]
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in counted)
+    utilization = 100.0 * area / (core.dx() * core.dy())
+    detail = (f"{utilization:.1f}% of the {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um core "
+              f"(cells, taps and macros, {area / dbu / dbu:.0f} um2)")
+    if final:
+        note("utilization", detail)
+    else:
+        report("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+               f"{detail}, target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}")
+
+    # SLVT share
+    # Counted are the standard cells of class CORE: logic, flops and every buffer, clock and hold
+    # buffers included. Taps, fill and decap are physical only, and the tie cells (always of the
+    # primary threshold) are left out as well, which makes the share a little higher.
+    cells = [inst for inst in insts if inst.getMaster().getType() == "CORE" and not physical_only(inst.getMaster())]
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+    share = 100.0 * slvt / len(cells) if cells else 100.0
+    report("SLVT share", bool(cells) and share <= SLVT_SHARE_PCT,
+           f"{slvt} of {len(cells)} standard cells, {share:.1f}%, at most {SLVT_SHARE_PCT:.0f}%")
+
+
+def check_database(odb_path, settings, stage):
     import odb
 
     db = odb.dbDatabase.create()
     odb.read_db(db, odb_path)
     block = db.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
-    die = block.getDieArea()
-    core = block.getCoreArea()
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().getType() == "BLOCK"]
+    final = stage == "final"
 
-    # Utilization
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
-    core_area = core.dx() * core.dy()
-    utilization = 100.0 * area / core_area
-    report("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-           f"{utilization:.1f}% of the core (cells, taps and macros), target {UTILIZATION_PCT:.0f} +- "
-           f"{UTILIZATION_TOLERANCE_PCT:.0f}")
+    check_outline(block, settings)
+    check_cells(block, insts, final)
+    if not final:
+        check_keepouts(block, insts, macros, legalized=stage != "global")
+    check_macros(block, macros)
+    check_pins(block, settings)
+    if not final:
+        check_scan(block, insts)
+    check_supply(db, block)
 
-    # Keep-outs
+
+def check_keepouts(block, insts, macros, legalized):
+    dbu = block.getDbUnitsPerMicron()
     halo = int(HALO_UM * dbu)
     zones = []
     for macro in macros:
@@ -163,7 +241,9 @@ def check_database(odb_path, settings, legalized):
            f"{len(macros)} macros, {len(intruders)} cells and {len(rows)} rows within {HALO_UM} um of a macro"
            + (f", such as {intruders[:3]}" if intruders else ""))
 
-    # Macro orientation
+
+def check_macros(block, macros):
+    dbu = block.getDbUnitsPerMicron()
     problems = []
     by_row = {}
     for macro in macros:
@@ -189,7 +269,9 @@ def check_database(odb_path, settings, legalized):
                 problems.append(f"channel of {channel:.2f} um beside {left.getName()}")
     report("macro orientation", not problems, "; ".join(problems[:4]) or "two rows of three facing pairs")
 
-    # Pin sides
+
+def check_pins(block, settings):
+    die = block.getDieArea()
     patterns = side_patterns(settings)
     wrong, south_west = [], []
     for bterm in block.getBTerms():
@@ -215,7 +297,8 @@ def check_database(odb_path, settings, legalized):
     report("south-west free", not south_west,
            f"{len(south_west)} pins on the west half of the south edge" + (f": {south_west[:3]}" if south_west else ""))
 
-    # Scan flops
+
+def check_scan(block, insts):
     scan = [inst for inst in insts if inst.getMaster().getName().startswith("SDF")]
     plain = [inst for inst in insts if inst.getMaster().isSequential() and inst.getMaster().getType() == "CORE"
              and not inst.getMaster().getName().startswith(("SDF", "ICG"))]
@@ -256,7 +339,8 @@ def check_database(odb_path, settings, legalized):
         problems.append(f"{chained} of {len(scan)} scan flops on chains")
     report("chains", not problems, "; ".join(problems[:4]) or f"{CHAINS} chains, {chained} flops")
 
-    # Supply layers
+
+def check_supply(db, block):
     layers = {}
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
@@ -291,16 +375,19 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--odb")
     parser.add_argument("--settings-only", action="store_true")
-    parser.add_argument("--global-placement", action="store_true", help="the database is not legalized yet")
+    stages = parser.add_mutually_exclusive_group()
+    stages.add_argument("--global-placement", action="store_true", help="the database is not legalized yet")
+    stages.add_argument("--final", action="store_true", help="the routed database, without scan and keep-out checks")
     arguments = parser.parse_args()
+    stage = "global" if arguments.global_placement else "final" if arguments.final else "placed"
 
     try:
         settings = read_settings(arguments.config)
         check_settings(settings)
         if not arguments.settings_only:
             if not arguments.odb:
-                raise RuntimeError("no placed database given")
-            check_database(arguments.odb, settings, not arguments.global_placement)
+                raise RuntimeError("no database given")
+            check_database(arguments.odb, settings, stage)
     except Exception as error:
         report("run", False, f"the check could not finish: {error!r}")
 

@@ -1,10 +1,14 @@
 include = "signoff/umq.limits.toml"
 design = "design.json"
 
+# The flow's results; another build of the same sources can be judged with -D results=FOLDER.
+[vars]
+results = "build/flow/results/asap7/umq/base"
+
 [files]
-synth = "build/flow/results/asap7/umq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/umq/base/6_final.odb"
-gds = "build/flow/results/asap7/umq/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,83 @@
+Clock tree
+==========
+
+These runs built the clk tree on the placed block and decided the clock scripts of
+``flow/clock_prepare.tcl``, ``flow/clock_balance.tcl``, ``flow/clock_macros.tcl`` and
+``flow/post_cts.tcl``. All arrivals are with placement parasitics, the clock wires estimated on
+M5, and the 5% OCV derate of the constraints. SS figures are the latest (derated late)
+register arrival, FF figures the earliest (derated early) one. Runs 1 and 2 used the placement
+of commit d8c3619 on the earlier outline, the others the placement on the frozen outline.
+
+Runs
+----
+
+======  ==========================================================  ==============  ==============
+Run     Tree                                                        Registers, SS   Earliest, FF
+======  ==========================================================  ==============  ==============
+1       Stock tree, LVT BUFx12, ICGx1 gates                         up to 452 ps    182 ps
+2       SLVT BUFx12, ICGx3 SLVT gates                               323 to 380 ps   174 ps
+3       Run 2 with a BUFx16f at the clk pin                         up to 353 ps    152 ps
+4       Run 3 with a buffer for each register file                  262 to 360 ps   173 ps
+5       Run 4 with delay buffers ahead of early clock gates         293 to 353 ps   169 ps
+======  ==========================================================  ==============  ==============
+
+Cause and fix
+-------------
+
+Run 1 put the latest register 452 ps after the pin at SS, against the limit of 350 ps. With
+SLVT buffers and gates it came to 380 ps. A trace of the latest path in run 2 showed that the
+tree's root buffer, at the centre of the registers, was reached only 111 ps after the clock
+edge, because the port's BUFx2 driver charged the 80 um wire to it. A BUFx16f at the pin
+brought the latest register to 353 ps (run 3).
+
+In run 3 the register files' clock pins were joined straight to nets of the built tree. Each
+macro loads 50 fF on its two clock pins, so a leaf net with three macros on it carried 176 fF,
+and the leaf buffer behind it took 189 ps at FF. Hold repair then met scan paths 227 ps short
+and gave up at 157 ps short after adding 5% of area:
+
+.. code-block:: text
+
+   0 | 0 | 0 | 0 | +0.0% | -227.688 | -83666.711 | scan/slot_next_segment[12]$_DFF_P_/SI
+   final | 4 | 224 | 0 | +5.1% | -157.580 | -14269.101 | scan/slot_next_sequence[2]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Run 4 gave every register file a BUFx12 of its own beside its pins. Its registers then spread
+over 97 ps at SS. The latest branch runs through two delay buffers that the tree builder added
+to match the ungated registers, while gated branches without them (the counters of
+``umq_csr``) arrive 90 ps earlier:
+
+.. code-block:: text
+
+   squeeze/write_buffer[3]... /CLK    359.5 ps (depth 10, behind delaynet_17 and delaynet_18)
+   csr/ring_counters[10]... /CLK      262.2 ps (depth 8)
+
+Run 5 adds ``clock_balance.tcl``. In each round every clock gate whose registers begin more
+than 60 ps ahead of the latest register gets a BUFx2 ahead of its clock pin, as long as its own
+latest register stays 10 ps under the tree's. Two rounds delayed 23 gates:
+
+.. code-block:: text
+
+   [INFO FLW-0950] Round 1: registers from 262.2 to 353.2 ps at SS
+   [INFO FLW-0951] Round 1: delay buffers inserted ahead of 19 clock gates
+   [INFO FLW-0950] Round 2: registers from 281.6 to 353.2 ps at SS
+   [INFO FLW-0951] Round 2: delay buffers inserted ahead of 4 clock gates
+   [INFO FLW-0950] Round 3: registers from 293.3 to 353.2 ps at SS
+
+Register files
+--------------
+
+The plan hangs the register files at least 30 ps ahead of the registers at FF, for their
+hold, with the offset plus the register spread within 80 ps at SS. With a register spread of
+60 ps at SS that would need an offset of at most 20 ps at SS, which is about 11 ps at FF, so
+both cannot be met on this tree. ``clock_macros.tcl`` weighs a skew miss ten times an offset
+miss, and the register files land within 60 ps of the latest register at SS, about level with
+the earliest register at FF (offsets from -4.6 to +2.2 ps). The hold of the register files'
+inputs is left to the flow's hold repair, which added 5,390 hold buffers in the run on the
+frozen outline (2.3% of the cell area), most of them on scan paths.
+
+Open
+----
+
+- The latest register, at 353 ps at SS, is 3 ps over the insertion limit at placement
+  parasitics. The routed figure is given by the project's clock check.
+- The register-file offset of at least 30 ps at FF is not met.
