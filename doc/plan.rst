@@ -830,9 +830,12 @@ The standard cell rows get M1 and M2 rails. Straps on M5 (vertical) and M6 (hori
 narrow stripes at a 10.8 um pitch that join M6 to the mesh on M8 and M9, which carries the
 block's supply pins. The macro brings VDD and VSS out as horizontal M4 stripes over its full
 width, and M5 straps at a 2.7 um pitch cross each macro and meet the core's M6. The core grid
-keeps 3 um from every macro. With the usual 2 um, a core M5 strap pair stood 2.6 um from the
-pin edge of four entry macros, and its via stacks down to the rails left the macro pins no
-escape on M4. Signal routing
+keeps 3 um from every macro, so that no core strap stands just outside a macro's halo.
+
+The macro's signal pins are 24 nm squares on M4, in one column along the pin edge, and the
+router reaches them only by a via up to M5. Before global routing every macro is moved right
+by up to 38 nm so that its pin column starts 20 nm past an M5 track. With a track through the
+column, the router found no path out of four entry macros. Signal routing
 uses M2 to M7.
 
 The grid must hold the static drop within 2% per rail, with 2.0 mW per macro

@@ -27,8 +27,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.2 0.2}
 
 # Register files
 # Their supply rails run along M4, so M5 straps cross each macro and meet the core's M6. The
-# core grid keeps 3 um from each macro. A core strap 2.6 um from a macro's pin edge walled off
-# the pins' M4 escape with its via stacks, and detailed routing found no path to them.
+# core grid keeps 3 um from each macro, so that no core strap and its via stacks stand in the
+# 2 um halo's reach of a pin edge.
 define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo {3.0 3.0 3.0 3.0}
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
