@@ -687,6 +687,13 @@ not met. The count is dominated by per-entry logic that does not scale with ``RI
 valid map, the slot map, the segment table, the scan and the squeeze. Nothing is added to
 reach a size, and the rates do not depend on ``RINGS``.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit d8c3619, whose sources no later commit has changed. From here
+on, any change to the RTL needs its reason from a report, a review or a failing test, and the
+outline below is fixed.
+
 Floorplan
 ---------
 

@@ -1,17 +1,26 @@
 Runs
 ====
 
-One row per run that decided something. WNS and TNS are setup figures at SS in the ``func``
-mode, with placement parasitics until the design is routed. Hold, overflow and DRC come with
-the clock tree and routing, which have not been run yet. Area is the standard-cell area without
-taps and fill.
+One row per run that decided something. WNS and TNS are setup figures at SS, in the ``func``
+mode at placement and with the flow's own constraints (``scan_en`` free) from the clock tree
+on, with placement parasitics until global routing and global-routing parasitics after it.
+Hold is after the flow's repair with its 10 ps margin. DRC is the detailed router's count.
+Area is the standard-cell area without taps and fill.
 
-=====================  ============  ===========  ==========  ====  ========  ===  ==========  ======================
-Run                    Stage         WNS (ps)     TNS (ns)    Hold  Overflow  DRC  Area (um2)  Record
-=====================  ============  ===========  ==========  ====  ========  ===  ==========  ======================
-first_placement        placement     -245.4       -321.4      n/a   n/a       n/a  13,449      first_placement.rst
-placement_rings16      placement     +8.2         0           n/a   n/a       n/a  12,758      placement_rings16.rst
-=====================  ============  ===========  ==========  ====  ========  ===  ==========  ======================
+=====================  =================  ========  ========  =======  ========  =======  ==========  ======================
+Run                    Stage              WNS (ps)  TNS (ns)  Hold     Overflow  DRC      Area (um2)  Record
+=====================  =================  ========  ========  =======  ========  =======  ==========  ======================
+first_placement        placement          -245.4    -321.4    n/a      n/a       n/a      13,449      first_placement.rst
+placement_rings16      placement          +8.2      0         n/a      n/a       n/a      12,758      placement_rings16.rst
+frozen_placement       placement          +1.0      0         n/a      n/a       n/a      12,782      clock_tree.rst
+clock_tree 1 to 5      clock tree         record    record    record   n/a       n/a      record      clock_tree.rst
+first_pass_route1      detailed route     -29.1     -1.6      met      0         stopped  n/a         route_pin_access.rst
+first_pass_route2      detailed route     -7.5      -0.15     met      0         8,709    13,867      route_pin_access.rst
+=====================  =================  ========  ========  =======  ========  =======  ==========  ======================
 
-The README's figures come from ``placement_rings16``, made from the RTL and scripts of commit
-d8c3619 (the flow's settings have not changed since).
+``frozen_placement`` is the placement on the frozen outline (50.0% utilization).
+``first_pass_route1`` stopped in the first iteration of detailed routing with DRT-0255 at four
+macros. ``first_pass_route2`` is the same flow with the macros set off the M5 tracks; its
+detailed routing stopped after the fourth iteration with DRT-0206 (the count shown), and the figures of
+that row are from its global-routing database. The README's figures come from these runs, made
+from the RTL of commit d8c3619 and the flow scripts of commit 2a5e595.

@@ -24,6 +24,8 @@ with open(sys.argv[2], "w") as out:
         unit = inst.getName().split("/")[0] if "/" in inst.getName() else "top"
         if "_bank" in unit:
             unit = "bank wrappers"
+        if unit.startswith(("clkbuf", "clock_", "clk_input", "macro_clock")) or unit.endswith("\\"):
+            unit = "clock tree"
         box = inst.getBBox()
         out.write(f"{kind}\t{unit}\t{box.xMin() / scale}\t{box.yMin() / scale}\t{box.xMax() / scale}\t{box.yMax() / scale}\n")
     for term in block.getBTerms():

@@ -1,5 +1,7 @@
 include = "signoff/umq.limits.toml"
 design = "design.json"
+# About 110,000 cells after the clock tree and repair: every tool gets three times its time-out.
+patience = 3
 
 # The flow's results; another build of the same sources can be judged with -D results=FOLDER.
 [vars]

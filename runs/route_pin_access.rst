@@ -1,0 +1,103 @@
+Detailed routing of the first full pass
+========================================
+
+The first detailed routing of the frozen outline, on the clock tree of run 5 in
+``clock_tree.rst``, stopped in its first iteration after 9.5 minutes on eight threads. Global
+routing before it had no overflow (29.7% of the M2 to M7 resources used). All errors lay in
+the routing boxes at the pin edges of entry macros 2, 3, 6 and 7, the right-hand macro of each
+entry pair:
+
+.. code-block:: text
+
+   Failed to find a path between pin entry_bank\[2\].sram/macro/wdata_in[47] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net entry_write_data\[175\] in worker of
+     routeBox ( 63840 63840 ) ( 67830 67830 ).
+   [ERROR DRT-0255] Maze Route cannot find path of net macro_clock_2 in worker of routeBox
+     ( 63840 47880 ) ( 67830 51870 ).
+
+Diagnosis
+---------
+
+The macro's signal pins are 24 nm squares on M4 at its pin edge, and pin access found no
+planar access to them, only vias up to M5 (``#macroValidPlanarAp = 0``,
+``#macroValidViaAp = 2520``). The first guess was the core grid: a VDD and VSS strap pair on
+M5 stood 2.6 um from the pin edge of the failing macros, with via stacks down to every row.
+Cutting those straps and their vias out of the global-routing database and routing again gave
+the same errors in the same boxes, so that guess was wrong. The 3 um keep-out of the core grid
+that came from it stays in the grid script.
+
+The macros that routed and those that did not differ in where their pin column lies against
+the M5 tracks (pitch 48 nm, offset 12 nm). On the macros that routed, the column begins 20 nm
+past a track. On the four that failed, a track runs through the column, so every pin's via
+sits on that one track. Moving the four macros right by 26 and 32 nm, to the offset of the
+others, and routing the same global-routing database again passed the first 20% of the first
+iteration without a path error, where the failing run had stopped.
+
+Fix
+---
+
+``flow/macro_tracks.tcl`` runs ahead of global routing and moves every macro right by at most
+38 nm, until its pin column starts 20 nm past an M5 track. The standard cells keep at least the
+2 um halo.
+
+Second run
+----------
+
+The whole flow was run again from the power grid with the fix, the 3 um grid keep-out and the
+clock balance of ``clock_balance.tcl`` as committed (leaf drivers, the tree builder's delay
+buffers taken out). ``macro_tracks.tcl`` moved ten macros by 6 to 38 nm. Detailed routing then
+ran without any path error in its first iteration, but it converged slowly on eight threads
+and then stopped after 2 h 20 min:
+
+=========  ===========
+Iteration  Violations
+=========  ===========
+0          62,429
+1          20,251
+2          18,793
+3          8,709
+=========  ===========
+
+.. code-block:: text
+
+   Error: entry_write_data\[477\] 1 pin not visited #guides = 14
+   [ERROR DRT-0206] checkConnectivity error.
+
+Most of the first iteration's violations were on M2 (EOL keep-out 20,946, spacing and
+end-of-line 5,343, shorts 4,952), at 49.6% M2 usage in global routing with the platform's
+layer adjustment of 0.25. The nets left unconnected are write-data nets of the entry macros, so the macro
+pin edges are still the first place to look. There is no routed database, GDS or extraction
+from this run. What should be tried next, before another full
+route, is a larger M2 adjustment in global routing, judged on the congestion of M2 around the
+macro channels, where the picture shows the densest logic.
+
+Global-routing database of the second run
+-----------------------------------------
+
+======================================================  ===============================
+Figure                                                  Value
+======================================================  ===============================
+Overflow                                                0 (29.7% of M2 to M7 used)
+Setup WNS after repair, flow constraints                -7.5 ps, on ``scan_en`` paths
+                                                        that only the flow's constraints
+                                                        time at 1.111 ns
+Hold after repair, flow constraints                     met with the 10 ps margin
+Hold buffers (clock tree step, global routing step)     6,352 and 642
+Standard cells, area                                    105,630 cells, 13,867 um2
+Utilization (cells, taps and macros over the core)      53.3%
+SLVT share of the standard cells                        21.8%
+======================================================  ===============================
+
+``make check-clock-tree`` on this database, with global-routing parasitics:
+
+.. code-block:: text
+
+   FAIL  clk insertion      latest 365.5 ps, mean 317.8, earliest 289.1, at most 350.0 ps at SS
+   PASS  clk skew           76.4 ps over 11967 sinks, at most 80.0 ps at SS
+   PASS  clk insertion      latest 223.9 ps, mean 186.8, earliest 168.1, at most 350.0 ps at FF
+   PASS  clk skew           55.8 ps over 11967 sinks, at most 80.0 ps at FF
+   FAIL  macro lead FF      earliest register -8.5 ps after the latest register-file clock pin, at least 30.0 ps
+
+``make check-layout`` on it passes all ten items (outline, orientation, pin edges, supply
+layers, SLVT share). The picture ``first_pass_grt.png`` is drawn from it, macros dark grey and
+one colour a unit.
