@@ -66,23 +66,49 @@ views-io-eco:
 
 # Every level from the sources to GDS for both revisions, then sign-off and the project's own
 # scripts. The base revision is the timing ECO's result on the routed block, and the I/O ECO
-# starts from it. Each step runs whatever the one before gave, and the target fails if any of
-# them failed.
+# starts from it. Both revisions are routed first, one detailed route at a time, since a route
+# of this block takes up to 36 GB. Then the checks of the two revisions run side by side (make
+# -k -j2, seven cores each), and each step runs whatever the one before gave: the target fails
+# if any step failed, after all have run. RECORD writes each run's figures to runs/signoff.csv.
 BASE_RESULTS := $(FLOW_WORK)/results/asap7/umq/$(ECO_VARIANT)
+RECORD ?= --record
+
+.PHONY: signoff-base signoff-io-eco
 
 signoff: macro-views
+	$(MAKE) -f flow.mk grt
+	$(MAKE) -f flow.mk route
 	$(MAKE) -f flow.mk final
 	$(MAKE) -f flow.mk eco
-	$(MAKE) io-eco IO_ECO_BASE=$(BASE_RESULTS)
-	$(MAKE) views
 	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) -D results=$(BASE_RESULTS) || status=1; \
-	signoff run signoff/umq_eco.toml -j $(JOBS) -D base=$(BASE_RESULTS) || status=1; \
-	for check in scan-sim reset-sim; do $(MAKE) $$check NETLIST=$(BASE_RESULTS)/6_final.v || status=1; done; \
+	$(MAKE) io-eco IO_ECO_BASE=$(BASE_RESULTS) || status=1; \
+	$(MAKE) -k -j2 signoff-base signoff-io-eco JOBS=7 || status=1; \
+	exit $$status
+
+signoff-base:
+	status=0; \
+	$(MAKE) views-base || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) $(RECORD) -D results=$(BASE_RESULTS) -D flow=$(FLOW_RESULTS) || status=1; \
+	$(MAKE) scan-sim NETLIST=$(BASE_RESULTS)/6_final.v CHAINS=$(FLOW_RESULTS)/3_scan_chains.txt GATE_RUN=base \
+		|| status=1; \
+	$(MAKE) reset-sim NETLIST=$(BASE_RESULTS)/6_final.v GATE_RUN=base || status=1; \
 	$(MAKE) check-layout FINAL_ODB=$(BASE_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) check-clock-tree ODB=$(BASE_RESULTS)/6_final.odb \
+	$(MAKE) check-clock-tree ODB=$(BASE_RESULTS)/6_final.odb LAYOUT_WORK=$(CURDIR)/build/layout/base \
 		SPEF_SLOW=$(BASE_RESULTS)/6_final.spef SPEF_FAST=$(BASE_RESULTS)/6_final.spef || status=1; \
+	exit $$status
+
+signoff-io-eco:
+	status=0; \
+	$(MAKE) views-io-eco || status=1; \
+	signoff run signoff/umq_eco.toml -j $(JOBS) $(RECORD) -D results=$(IO_ECO_RESULTS) -D base=$(BASE_RESULTS) \
+		-D flow=$(FLOW_RESULTS) || status=1; \
 	$(MAKE) check-eco IO_ECO_BASE=$(BASE_RESULTS) || status=1; \
+	$(MAKE) scan-sim NETLIST=$(IO_ECO_RESULTS)/6_final.v CHAINS=$(FLOW_RESULTS)/3_scan_chains.txt GATE_RUN=io_eco \
+		|| status=1; \
+	$(MAKE) reset-sim NETLIST=$(IO_ECO_RESULTS)/6_final.v GATE_RUN=io_eco || status=1; \
+	$(MAKE) check-layout FINAL_ODB=$(IO_ECO_RESULTS)/6_final.odb LAYOUT_EDGES=--eco-pins || status=1; \
+	$(MAKE) check-clock-tree ODB=$(IO_ECO_RESULTS)/6_final.odb LAYOUT_WORK=$(CURDIR)/build/layout/io_eco \
+		SPEF_SLOW=$(IO_ECO_RESULTS)/6_final.spef SPEF_FAST=$(IO_ECO_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 clean:

@@ -45,8 +45,14 @@ cts: sources
 grt: sources
 	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
+# A detailed route of this block takes up to 36 GB, so every route on the machine (the flow's, the
+# timing ECO's and the I/O ECO's) holds one lock. ROUTE_LOCK may name a lock that other
+# checkouts share.
+ROUTE_LOCK ?= $(CURDIR)/build/drt.lock
+
 route: sources
-	$(ORFS) route
+	mkdir -p $(dir $(ROUTE_LOCK))
+	flock $(ROUTE_LOCK) $(ORFS) route
 
 final: sources
 	$(ORFS) finish
@@ -98,7 +104,8 @@ ECO_VARIANT := timing_eco
 
 .PHONY: eco
 eco: sources
-	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) UMQ_ECO_SOURCE=base \
+	mkdir -p $(dir $(ROUTE_LOCK))
+	flock $(ROUTE_LOCK) $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) UMQ_ECO_SOURCE=base \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) do-6_report FLOW_VARIANT=$(ECO_VARIANT)
 	$(ORFS) do-gds FLOW_VARIANT=$(ECO_VARIANT)

@@ -34,8 +34,11 @@ check-clock-tree:
 	( $(call CLOCK_CHECK,fast,$(ODB),$(SPEF_FAST),none,clock_tree_fast) ) || status=1; \
 	exit $$status
 
+# LAYOUT_EDGES=--eco-pins checks the I/O ECO's result pins on the west half of the south edge.
+LAYOUT_EDGES ?=
+
 check-layout:
-	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --final --odb $(FINAL_ODB)
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --final $(LAYOUT_EDGES) --odb $(FINAL_ODB)
 
 # The clock check must reject a register file clocked late behind ten buffers, which breaks the
 # skew, and one whose write clock is cut off the tree.
@@ -46,8 +49,9 @@ test-check-clock-tree:
 	! ( $(call CLOCK_CHECK,fast,$(ODB),,$(CURDIR)/tests/cases/clock/cut_macro_clock.tcl,cut_macro_clock) )
 	grep -q "^FAIL  clk sinks .*register-file clock pins without a clock arrival" $(LAYOUT_WORK)/cut_macro_clock.log
 
-# The final check must reject a database whose cells were swapped to SLVT, and one with a
-# register file turned the wrong way.
+# The final check must reject a database whose cells were swapped to SLVT, one with a register
+# file turned the wrong way, and, with the I/O ECO's pin edges, a database whose result pins
+# are still on the east edge.
 LAYOUT_CASES := $(LAYOUT_WORK)/cases
 
 test-check-layout:
@@ -62,4 +66,7 @@ test-check-layout:
 	! openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --final \
 		--odb $(LAYOUT_CASES)/macro_turned.odb > $(LAYOUT_CASES)/macro_turned.log 2>&1
 	grep -q "^FAIL  macro orientation" $(LAYOUT_CASES)/macro_turned.log
+	! openroad -python -exit scripts/check_floorplan.py --config flow/config.mk --final --eco-pins \
+		--odb $(FINAL_ODB) > $(LAYOUT_CASES)/eco_pins_on_base.log 2>&1
+	grep -q "^FAIL  pin sides" $(LAYOUT_CASES)/eco_pins_on_base.log
 	rm -f $(LAYOUT_CASES)/*.odb

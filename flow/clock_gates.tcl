@@ -3,12 +3,14 @@
 # Synthesis gives one gate to each enable, and the largest gates clock up to 170 registers over
 # 70 um. The tree builder then hangs a tree of three buffer levels behind each of them, which
 # put the latest register ten levels from the pin. Here each gate's registers are split into
-# groups of at most 20 within a 40 um half-perimeter, and every group gets a copy of the gate
+# groups of at most 14 within a 32 um half-perimeter, and every group gets a copy of the gate
 # at its centre, on the same clock, enable and test enable. The gated nets then need no tree.
+# With groups of 20 within 40 um (run fourth_pass), an ICGx4 copy that drove 18 registers gave
+# 64.6 ps of clock slew at TT against 60 ps; 14 registers on a shorter net keep it under.
 
 # The hook runs inside a procedure, so the settings that split_sinks reads are global.
-set ::group_size 20
-set ::group_span 40.0
+set ::group_size 14
+set ::group_span 32.0
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
 set block [ord::get_db_block]

@@ -100,46 +100,9 @@ foreach net [$block getNets] {
 utl::info FLW 981 "Touched nets to route again: $touched"
 log_cmd global_route -end_incremental -verbose
 
-# Detailed routing
-# Nets that keep their wires are left alone in the router's first passes. The router's memory
-# follows the block and not the threads or the nets to route (36 GB at 8 threads for the whole
-# block, past 30 GB at 4 within this ECO's first pass), so the stage needs the machine to itself.
-set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-while {1} {
-    utl::teeStringBegin
-    set failed [catch {log_cmd detailed_route -output_drc $drc_report -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-
-    # A pin left without an access point next to a new cell stops the router (DRT-1231), even
-    # on a net that wasn't touched. The wires of such nets are removed and the routing is
-    # started again, until a round names no net that still has wires.
-    set cleared 0
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} {
-            continue
-        }
-        set net [$iterm getNet]
-        set wire [$net getWire]
-        if {$wire ne "NULL" && $wire ne ""} {
-            utl::info FLW 983 "Wires removed from [$net getName], whose pin $pin has no access point"
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
-    if {$cleared == 0} {
-        error $message
-    }
-}
-if {![design_is_routed]} {
-    error "Design has unrouted nets."
-}
+# Detailed routing, the nets without wires first (eco_route.tcl)
+source $::env(UMQ_FLOW)/eco_route.tcl
+eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 
 # Fill and write
 filler_placement $::env(FILL_CELLS)

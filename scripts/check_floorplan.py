@@ -195,7 +195,7 @@ def check_cells(block, insts, final):
            f"{slvt} of {len(cells)} standard cells, {share:.1f}%, at most {SLVT_SHARE_PCT:.0f}%")
 
 
-def check_database(odb_path, settings, stage):
+def check_database(odb_path, settings, stage, eco_pins):
     import odb
 
     db = odb.dbDatabase.create()
@@ -210,7 +210,7 @@ def check_database(odb_path, settings, stage):
     if not final:
         check_keepouts(block, insts, macros, legalized=stage != "global")
     check_macros(block, macros)
-    check_pins(block, settings)
+    check_pins(block, settings, eco_pins)
     if not final:
         check_scan(block, insts)
     check_supply(db, block)
@@ -270,9 +270,14 @@ def check_macros(block, macros):
     report("macro orientation", not problems, "; ".join(problems[:4]) or "two rows of three facing pairs")
 
 
-def check_pins(block, settings):
+def check_pins(block, settings, eco_pins=False):
+    """Pins on their edges. With eco_pins, the I/O ECO's revision: the result ports leave the east
+    edge for the west half of the south edge, which holds nothing else."""
     die = block.getDieArea()
     patterns = side_patterns(settings)
+    if eco_pins:
+        patterns["EAST"] = [pattern for pattern in patterns["EAST"] if pattern != "res_*"]
+        patterns["SOUTH"] = patterns["SOUTH"] + ["res_*"]
     wrong, south_west = [], []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -289,13 +294,23 @@ def check_pins(block, settings):
         else:
             side = "inside"
         name = bterm.getName()
+        west_half = side == "SOUTH" and box.xMax() <= (die.xMin() + die.xMax()) // 2
+        result = eco_pins and matches(name, ["res_*"])
         if side == "inside" or not matches(name, patterns.get(side, [])):
             wrong.append(f"{name} on {side.lower()}")
-        if side == "SOUTH" and box.xMax() <= (die.xMin() + die.xMax()) // 2:
+        elif result and not west_half:
+            wrong.append(f"{name} on the east half of the south edge")
+        elif west_half and not result:
             south_west.append(name)
     report("pin sides", not wrong, f"{len(wrong)} pins off their edge" + (f", such as {wrong[:3]}" if wrong else ""))
-    report("south-west free", not south_west,
-           f"{len(south_west)} pins on the west half of the south edge" + (f": {south_west[:3]}" if south_west else ""))
+    if eco_pins:
+        report("south-west results only", not south_west,
+               f"{len(south_west)} other pins on the west half of the south edge"
+               + (f": {south_west[:3]}" if south_west else ""))
+    else:
+        report("south-west free", not south_west,
+               f"{len(south_west)} pins on the west half of the south edge"
+               + (f": {south_west[:3]}" if south_west else ""))
 
 
 def check_scan(block, insts):
@@ -378,6 +393,8 @@ def main():
     stages = parser.add_mutually_exclusive_group()
     stages.add_argument("--global-placement", action="store_true", help="the database is not legalized yet")
     stages.add_argument("--final", action="store_true", help="the routed database, without scan and keep-out checks")
+    parser.add_argument("--eco-pins", action="store_true",
+                        help="the I/O ECO's revision, with the result pins on the west half of the south edge")
     arguments = parser.parse_args()
     stage = "global" if arguments.global_placement else "final" if arguments.final else "placed"
 
@@ -387,7 +404,7 @@ def main():
         if not arguments.settings_only:
             if not arguments.odb:
                 raise RuntimeError("no database given")
-            check_database(arguments.odb, settings, stage)
+            check_database(arguments.odb, settings, stage, arguments.eco_pins)
     except Exception as error:
         report("run", False, f"the check could not finish: {error!r}")
 

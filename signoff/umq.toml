@@ -3,12 +3,14 @@ design = "design.json"
 # About 110,000 cells after the clock tree and repair: every tool gets three times its time-out.
 patience = 3
 
-# The flow's results; another build of the same sources can be judged with -D results=FOLDER.
+# The delivered block is the timing ECO's result on the flow's routed database; synthesis is
+# the flow's own. Another build of the same sources can be judged with -D results=FOLDER.
 [vars]
-results = "build/flow/results/asap7/umq/base"
+results = "build/flow/results/asap7/umq/timing_eco"
+flow = "build/flow/results/asap7/umq/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$flow/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -6,10 +6,11 @@ patience = 3
 # The I/O ECO's results, made from the base's final database by make io-eco
 [vars]
 results = "build/flow/results/asap7/umq/io_eco"
-base = "build/flow/results/asap7/umq/base"
+base = "build/flow/results/asap7/umq/timing_eco"
+flow = "build/flow/results/asap7/umq/base"
 
 [files]
-synth = "$base/1_2_yosys.v"
+synth = "$flow/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
