@@ -14,8 +14,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7
 # where the content differs, so a stage reruns when its inputs change, not when their dates do.
 FLOW_SOURCE := $(FLOW_WORK)/source
 
+# Threads of every flow step; runs repeat exactly at a fixed count.
+FLOW_CORES ?= 8
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_SOURCE)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) NUM_CORES=8 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 
 .PHONY: sources synth floorplan global-place place cts grt route final check-global-place check-place report-place \
 	check-floorplan test-check-floorplan early

@@ -3,5 +3,3 @@ set umq_mode flow
 source constraints/umq_common.sdc
 source eco/umq_budgets.sdc
 
-# The same fanout limit as the base flow's repairs (constraints/umq_flow.sdc)
-set_max_fanout 30 [current_design]
