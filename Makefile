@@ -68,8 +68,8 @@ views-io-eco:
 # scripts. The base revision is the timing ECO's result on the routed block, and the I/O ECO
 # starts from it. Both revisions are routed first, one detailed route at a time, since a route
 # of this block takes up to 36 GB. Then the checks of the two revisions run side by side (make
-# -k -j2, seven cores each), and each step runs whatever the one before gave: the target fails
-# if any step failed, after all have run. RECORD writes each run's figures to runs/signoff.csv.
+# -k -j2, seven cores each), each revision's views beside its checks, and each step runs
+# whatever the one before gave: the target fails if any step failed, after all have run. RECORD writes each run's figures to runs/signoff.csv.
 BASE_RESULTS := $(FLOW_WORK)/results/asap7/umq/$(ECO_VARIANT)
 RECORD ?= --record
 
@@ -87,7 +87,7 @@ signoff: macro-views
 
 signoff-base:
 	status=0; \
-	$(MAKE) views-base || status=1; \
+	$(MAKE) views-base > build/views_base.log 2>&1 & views=$$!; \
 	signoff run $(CONFIG) -j $(JOBS) $(RECORD) -D results=$(BASE_RESULTS) -D flow=$(FLOW_RESULTS) || status=1; \
 	$(MAKE) scan-sim NETLIST=$(BASE_RESULTS)/6_final.v CHAINS=$(FLOW_RESULTS)/3_scan_chains.txt GATE_RUN=base \
 		|| status=1; \
@@ -95,11 +95,12 @@ signoff-base:
 	$(MAKE) check-layout FINAL_ODB=$(BASE_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) check-clock-tree ODB=$(BASE_RESULTS)/6_final.odb LAYOUT_WORK=$(CURDIR)/build/layout/base \
 		SPEF_SLOW=$(BASE_RESULTS)/6_final.spef SPEF_FAST=$(BASE_RESULTS)/6_final.spef || status=1; \
+	wait $$views || { tail -n 20 build/views_base.log; status=1; }; \
 	exit $$status
 
 signoff-io-eco:
 	status=0; \
-	$(MAKE) views-io-eco || status=1; \
+	$(MAKE) views-io-eco > build/views_io_eco.log 2>&1 & views=$$!; \
 	signoff run signoff/umq_eco.toml -j $(JOBS) $(RECORD) -D results=$(IO_ECO_RESULTS) -D base=$(BASE_RESULTS) \
 		-D flow=$(FLOW_RESULTS) || status=1; \
 	$(MAKE) check-eco IO_ECO_BASE=$(BASE_RESULTS) || status=1; \
@@ -109,6 +110,7 @@ signoff-io-eco:
 	$(MAKE) check-layout FINAL_ODB=$(IO_ECO_RESULTS)/6_final.odb LAYOUT_EDGES=--eco-pins || status=1; \
 	$(MAKE) check-clock-tree ODB=$(IO_ECO_RESULTS)/6_final.odb LAYOUT_WORK=$(CURDIR)/build/layout/io_eco \
 		SPEF_SLOW=$(IO_ECO_RESULTS)/6_final.spef SPEF_FAST=$(IO_ECO_RESULTS)/6_final.spef || status=1; \
+	wait $$views || { tail -n 20 build/views_io_eco.log; status=1; }; \
 	exit $$status
 
 clean:

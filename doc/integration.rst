@@ -284,25 +284,37 @@ pins and the new budgets need.
      - ``signoff/umq.toml``
      - ``signoff/umq_eco.toml``
    * - Flow results
-     - ``build/flow/results/asap7/umq/base``
+     - ``build/flow/results/asap7/umq/timing_eco`` (the flow's ``base`` after the timing ECO)
      - ``build/flow/results/asap7/umq/io_eco``
+   * - Views
+     - ``build/views/umq``
+     - ``build/views/umq_io_eco``
 
 The base revision is built by the flow stages of ``flow.mk`` (``make -f flow.mk final`` runs
-every stage from synthesis, and ``synth``, ``floorplan``, ``place``, ``cts``, ``grt`` and
-``route`` stop earlier). ``make views`` then writes its views, and ``make signoff`` runs the
-stages, the views, ``signoff run signoff/umq.toml`` and the project's own gate-level and layout
-checks in one go.
+every stage from synthesis into the flow variant ``base``, and ``synth``, ``floorplan``,
+``place``, ``cts``, ``grt`` and ``route`` stop earlier), followed by the scripted timing ECO on
+the routed database (``make -f flow.mk eco``, flow variant ``timing_eco``), whose result is the
+delivered base. ``make views-base`` writes its views.
 
 The ECO revision is built by ``make io-eco`` from ``eco.mk``. It reads the final database and
-SPEF of the base, runs ``eco/io_eco.tcl`` in the flow variant ``io_eco`` and writes a final
-database and GDS of that variant. It is judged by ``signoff run signoff/umq_eco.toml``, and
-``make check-eco`` counts the changed cells against the base. No figure of the ECO revision is
-measured yet.
+SPEF of the base (``IO_ECO_BASE``, the timing ECO's results by default), runs
+``eco/io_eco.tcl`` and ``eco/io_eco_route.tcl`` in the flow variant ``io_eco`` and writes a
+final database, SPEF and GDS of that variant. ``make views-io-eco`` writes its views. It is
+judged by ``signoff run signoff/umq_eco.toml``, and ``make check-eco`` counts the changed cells
+against the base.
+
+``make signoff`` does all of this in one go from the sources: the base's stages, its timing
+ECO and the I/O ECO, each detailed route alone under the routing lock, then, side by side for
+the two revisions, the views, the ``signoff run`` of each configuration with ``--record``, and
+the project's own scan, reset, layout and clock-tree scripts (and the changed-cell count for
+the ECO revision).
 
 Views
 -----
 
-``make views`` writes the hand-off views of the base revision into ``build/views/umq``:
+``make views`` writes the hand-off views of each revision into a folder of its own,
+``build/views/umq`` for the base and ``build/views/umq_io_eco`` for the ECO revision, with the
+same files:
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +337,6 @@ Views
      - Constraints of each mode, with the budgets referred to the chosen register on the
        built tree
 
-The ECO revision needs the same set in a folder of its own. Make does not write it yet,
-because ``eco.mk`` has no views target and ``flow/views.tcl`` reads the results and
-constraints of the base.
+Each timing model and each mode's constraints are written in a session of their own, so that
+one corner's delays cannot reach another's model. The ECO revision's models and constraints
+are written from ``eco/umq_func.sdc`` and ``eco/umq_shift.sdc``.
