@@ -66,10 +66,12 @@ views-io-eco:
 
 # Every level from the sources to GDS for both revisions, then sign-off and the project's own
 # scripts. The base revision is the timing ECO's result on the routed block, and the I/O ECO
-# starts from it. Both revisions are routed first, one detailed route at a time, since a route
-# of this block takes up to 36 GB. Then the checks of the two revisions run side by side (make
-# -k -j2, seven cores each), each revision's views beside its checks, and each step runs
-# whatever the one before gave: the target fails if any step failed, after all have run. RECORD writes each run's figures to runs/signoff.csv.
+# starts from it. Once the base is built, its checks run beside the I/O ECO's build and checks
+# (make -k -j2, seven cores each). A detailed route of this block takes up to 36 GB and a
+# sign-off run several more, so the base's sign-off run holds the routing lock, and the I/O
+# ECO's route waits for it. Each revision's views are written beside its checks, and each
+# step runs whatever the one before gave: the target fails if any step failed, after all have
+# run. RECORD writes each run's figures to runs/signoff.csv.
 BASE_RESULTS := $(FLOW_WORK)/results/asap7/umq/$(ECO_VARIANT)
 RECORD ?= --record
 
@@ -80,15 +82,13 @@ signoff: macro-views
 	$(MAKE) -f flow.mk route
 	$(MAKE) -f flow.mk final
 	$(MAKE) -f flow.mk eco
-	status=0; \
-	$(MAKE) io-eco IO_ECO_BASE=$(BASE_RESULTS) || status=1; \
-	$(MAKE) -k -j2 signoff-base signoff-io-eco JOBS=7 || status=1; \
-	exit $$status
+	$(MAKE) -k -j2 signoff-base signoff-io-eco JOBS=7
 
 signoff-base:
 	status=0; \
 	$(MAKE) views-base > build/views_base.log 2>&1 & views=$$!; \
-	signoff run $(CONFIG) -j $(JOBS) $(RECORD) -D results=$(BASE_RESULTS) -D flow=$(FLOW_RESULTS) || status=1; \
+	flock $(ROUTE_LOCK) signoff run $(CONFIG) -j $(JOBS) $(RECORD) -D results=$(BASE_RESULTS) -D flow=$(FLOW_RESULTS) \
+		|| status=1; \
 	$(MAKE) scan-sim NETLIST=$(BASE_RESULTS)/6_final.v CHAINS=$(FLOW_RESULTS)/3_scan_chains.txt GATE_RUN=base \
 		|| status=1; \
 	$(MAKE) reset-sim NETLIST=$(BASE_RESULTS)/6_final.v GATE_RUN=base || status=1; \
@@ -99,6 +99,7 @@ signoff-base:
 	exit $$status
 
 signoff-io-eco:
+	$(MAKE) io-eco IO_ECO_BASE=$(BASE_RESULTS)
 	status=0; \
 	$(MAKE) views-io-eco > build/views_io_eco.log 2>&1 & views=$$!; \
 	signoff run signoff/umq_eco.toml -j $(JOBS) $(RECORD) -D results=$(IO_ECO_RESULTS) -D base=$(BASE_RESULTS) \

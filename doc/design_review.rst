@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases through it. E
 is a fault that could be shown with a failing case, the fix as built, and the test or run that
 covers it. Rows R1 to R12 come from the first review and rows S1 to S4 from a second review of
 the revised plan. Rows M1 to M3 are faults that the ordering models found in the rules as
-first drafted. Rows W1 to W3 are weaknesses found after the RTL was written, and rows C1 to
-C5 are faults found in closure of the routed block that changed the design or the flow. Rule
+first drafted. Rows W1 to W3 are weaknesses found after the RTL was written, rows C1 to
+C8 are faults found in closure of the routed block that changed the design or the flow, and
+rows E1 to E4 are faults that the I/O ECO work found. Rule
 numbers refer to the section Ordering rules and interlocks of
 :doc:`Madura-UMQ plan <plan>`, and bench runs are named by their ``test=`` argument.
 
@@ -261,3 +262,60 @@ numbers refer to the section Ordering rules and interlocks of
        started again.
      - ``make -f flow.mk eco`` on the fourth pass (``runs/fourth_pass.rst``, Timing ECO):
        setup and hold met, 84 router shorts left among the untouched wires
+   * - C6
+     - Clock slew at TT reached 64.6 ps against 60 ps on 7 register clock pins of one squeeze
+       write-buffer entry, behind an ICGx4 clock-gate copy that drove 18 registers over a
+       group of up to 40 um.
+     - medium
+     - Clock-gate copies take at most 14 registers within a 32 um half-perimeter
+       (``flow/clock_gates.tcl``): 1,015 copies instead of 576.
+     - Sign-off ``clocks`` of ``fifth_pass`` (``runs/fifth_pass.rst``)
+   * - C7
+     - After the timing ECO, 15 pins missed the 0.32 ns max transition at FF (0.327 ns). They
+       hang on a slot-map select line of 75 loads over 20 x 40 um, whose driver switched in
+       17 ps: the wire set the slew, and no repair split the net, since nothing limited its
+       fanout.
+     - medium
+     - The flow's constraints set a fanout limit of 30 for the repairs
+       (``constraints/umq_flow.sdc``); sign-off sets none. Global placement repaired 748
+       fanout violations with it.
+     - Sign-off ``electrical`` of ``fifth_pass``
+   * - C8
+     - ``make signoff`` as first written could not have judged the delivered base: sign-off
+       read the synthesized netlist from the timing ECO's folder, which has none, and
+       ``make scan-sim`` looked for the chain list beside the ECO's netlist. Found by reading
+       the target before its first run.
+     - medium
+     - The configurations take the flow's folder for synthesis (``flow`` in ``[vars]``), and
+       ``make signoff`` gives the scan check the flow's chain list.
+     - ``make signoff`` of ``fifth_pass``
+   * - E1
+     - The I/O ECO's detailed route, with every untouched net held as special wiring to save
+       memory, did not converge: 1,645 marks after two iterations, 1,549 of them only among
+       held copies, supply and cell pins, which the router cannot repair.
+     - high
+     - The I/O ECO routes like the timing ECO (``flow/eco_route.tcl``): the whole block in
+       memory under the routing lock, the nets without wires routed, the rest kept unless
+       the router must move them, which the stage counts.
+     - ``make io-eco`` in ``make signoff`` of ``fifth_pass`` (``runs/io_eco.rst``)
+   * - E2
+     - A fanout limit in the I/O ECO's implementation constraints stopped its repair with
+       RSZ-3006: the limit asked for buffers ahead of loads that the ECO holds untouched.
+     - low
+     - The ECO's constraints set no fanout limit; the base's repairs already applied it.
+     - ``make io-eco`` on the fourth pass's timing-ECO database: repair and global route
+       finished (527 nets to route again)
+   * - E3
+     - The layout check expected every ``res_*`` pin on the east edge and would have failed
+       the ECO revision, which moves them to the west half of the south edge.
+     - low
+     - ``scripts/check_floorplan.py --eco-pins`` (``make check-layout LAYOUT_EDGES=--eco-pins``)
+       checks the ECO's edges and keeps the rest of the west half of the south edge free.
+     - ``make test-check-layout``: the ECO's pin check fails on the base's database (97 pins
+       off their edge)
+   * - E4
+     - The ECO's changed-cell goal in ``signoff/umq_eco.toml`` was 4% of the first pass's
+       114,374 instances, not of the base that the ECO starts from.
+     - low
+     - The bound is taken from the base of the run that the ECO is judged on.
+     - ``signoff run signoff/umq_eco.toml`` (goal ``eco_changed_cells``)

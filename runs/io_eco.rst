@@ -9,7 +9,8 @@ constraints stay as they are. The change is made as an ECO on the base's routed 
 its results are the flow variant ``io_eco``. Sign-off reads them through
 ``signoff/umq_eco.toml``, whose modes use ``eco/umq_func.sdc`` and ``eco/umq_shift.sdc``.
 
-This run started from the base database of 19:16 on 22 December (the routed first pass, the
+The first try, described in the sections Cause to What failed below, started from the base
+database of 19:16 on 22 December (the routed first pass, the
 ``first_pass_route3`` row of ``index.rst``). The base was rebuilt from a newer RTL while the ECO
 ran, so the old one was copied to ``build/ioeco/base`` and the ECO was run with
 ``IO_ECO_BASE=build/ioeco/base``.
@@ -150,3 +151,35 @@ What failed or went unchecked
   ``IO_ECO_BASE`` now starts from a different database, and ``signoff/umq_eco.toml`` points its
   netlist and its ``[frozen]`` start at that new base unless ``-D base=build/ioeco/base`` is
   given.
+
+Second try: the route of the timing ECO
+---------------------------------------
+
+The held copies were dropped. ``eco/io_eco_route.tcl`` now calls the detailed route stage that
+the timing ECO uses (``flow/eco_route.tcl``): the whole block in memory under the routing
+lock, the nets without wires routed, every other net kept unless the router must move it, a
+DRT-1231 retry, and a count of the nets whose wires the router changed. The second try ran on
+the fourth pass's timing-ECO database (``timing_eco (4th)`` in ``index.rst``), the base that
+``make signoff`` now hands to the I/O ECO.
+
+- Its first start stopped in the repair with RSZ-3006 (a buffer ahead of loads of
+  ``net12917`` could not be inserted). The ECO's implementation constraints had been given the
+  base flow's new fanout limit of 30, and the limit asked for buffers ahead of loads that the
+  ECO holds untouched. The limit was taken out of ``eco/umq_flow.sdc`` (review row E2).
+- Started again, the script's own figures at SS before and after the repair, on the base's
+  extracted parasitics with Steiner estimates for the changed nets:
+
+  =======================  ==============  ================
+  Paths                    Pins moved      After repair
+  =======================  ==============  ================
+  from ``arr_*``, setup    +32.5 ps        +32.5 ps
+  from ``res_ready``       -194.2 ps       +31.9 ps
+  to ``arr_ready, res_*``  -29.6 ps        +147.1 ps
+  from ``arr_*``, hold FF  +7.7 ps         +7.7 ps
+  =======================  ==============  ================
+
+  527 nets lost their wires and were routed again by incremental global routing.
+- The detailed route's first iteration took 20 minutes at six threads, up to 31 GB, and left
+  1,882 marks (the timing ECO's first iteration left 752 to 836). The run was stopped there, so
+  that the fifth pass could take the routing lock; whether this route converges is shown by the
+  I/O ECO inside ``make signoff`` of the fifth pass (``runs/fifth_pass.rst``).
