@@ -1,27 +1,14 @@
 # Detailed routing of an ECO on a routed block: the nets that lost their wires are routed, and
 # every other net keeps its wires unless the router has to move them to clear a violation.
+# Sign-off's frozen check counts the nets rerouted against the base (nets_rerouted).
 # Used by the timing ECO (flow/eco.tcl) and the I/O ECO (eco/io_eco_route.tcl).
 #
 # The router's memory follows the block and not the threads or the nets to route (36 GB at 8
 # threads for the whole block, past 30 GB at 4 within an ECO's first pass), so the stage needs
 # the machine to itself: make runs it under the routing lock.
 
-# Wire length and wire data size of every routed net, to count the nets the router changed
-proc eco_wire_signatures {block} {
-    set signatures [dict create]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL" && $wire ne ""} {
-            dict set signatures [$net getName] [list [$wire getLength] [$wire length]]
-        }
-    }
-    return $signatures
-}
-
 proc eco_detailed_route {drc_report} {
     set block [ord::get_db_block]
-    set before [eco_wire_signatures $block]
-    utl::info FLW 985 "Nets with wires before the route: [dict size $before]"
     while {1} {
         utl::teeStringBegin
         set failed [catch {log_cmd detailed_route -output_drc $drc_report -verbose 1} message]
@@ -47,7 +34,6 @@ proc eco_detailed_route {drc_report} {
             if {$wire ne "NULL" && $wire ne ""} {
                 utl::info FLW 983 "Wires removed from [$net getName], whose pin $pin has no access point"
                 odb::dbWire_destroy $wire
-                dict unset before [$net getName]
                 incr cleared
             }
         }
@@ -58,15 +44,4 @@ proc eco_detailed_route {drc_report} {
     if {![design_is_routed]} {
         error "Design has unrouted nets."
     }
-
-    # Nets that had wires before the route and whose wires differ after it
-    set after [eco_wire_signatures $block]
-    set changed 0
-    dict for {name signature} $before {
-        if {![dict exists $after $name] || [dict get $after $name] ne $signature} {
-            incr changed
-        }
-    }
-    utl::info FLW 984 "Nets that kept their wires into the route: [dict size $before],\
-        of which the router changed: $changed"
 }
