@@ -269,7 +269,8 @@ numbers refer to the section Ordering rules and interlocks of
      - medium
      - Clock-gate copies take at most 14 registers within a 32 um half-perimeter
        (``flow/clock_gates.tcl``): 1,015 copies instead of 576.
-     - Sign-off ``clocks`` of ``fifth_pass`` (``runs/fifth_pass.rst``)
+     - Sign-off ``clocks`` of ``fifth_pass`` passes at TT (``runs/fifth_pass.rst``); skew at
+       SS 65.3 ps, 72.0 ps on the fourth pass
    * - C7
      - After the timing ECO, 15 pins missed the 0.32 ns max transition at FF (0.327 ns). They
        hang on a slot-map select line of 75 loads over 20 x 40 um, whose driver switched in
@@ -279,7 +280,7 @@ numbers refer to the section Ordering rules and interlocks of
      - The flow's constraints set a fanout limit of 30 for the repairs
        (``constraints/umq_flow.sdc``); sign-off sets none. Global placement repaired 748
        fanout violations with it.
-     - Sign-off ``electrical`` of ``fifth_pass``
+     - Sign-off ``electrical`` of ``fifth_pass`` passes at SS, TT and FF
    * - C8
      - ``make signoff`` as first written could not have judged the delivered base: sign-off
        read the synthesized netlist from the timing ECO's folder, which has none, and
@@ -288,7 +289,8 @@ numbers refer to the section Ordering rules and interlocks of
      - medium
      - The configurations take the flow's folder for synthesis (``flow`` in ``[vars]``), and
        ``make signoff`` gives the scan check the flow's chain list.
-     - ``make signoff`` of ``fifth_pass``
+     - ``make signoff`` of ``fifth_pass``: both sign-off runs and ``make scan-sim`` on the
+       timing ECO's netlist ran and passed
    * - E1
      - The I/O ECO's detailed route, with every untouched net held as special wiring to save
        memory, did not converge: 1,645 marks after two iterations, 1,549 of them only among
@@ -297,7 +299,8 @@ numbers refer to the section Ordering rules and interlocks of
      - The I/O ECO routes like the timing ECO (``flow/eco_route.tcl``): the whole block in
        memory under the routing lock, the nets without wires routed, the rest kept unless
        the router must move them, which the stage counts.
-     - ``make io-eco`` in ``make signoff`` of ``fifth_pass`` (``runs/io_eco.rst``)
+     - ``make io-eco`` in ``make signoff`` of ``fifth_pass``: 1,929 marks to 0 in six
+       iterations, SIGNOFF PASS of ``signoff/umq_eco.toml`` (``runs/io_eco.rst``)
    * - E2
      - A fanout limit in the I/O ECO's implementation constraints stopped its repair with
        RSZ-3006: the limit asked for buffers ahead of loads that the ECO holds untouched.
@@ -318,4 +321,4 @@ numbers refer to the section Ordering rules and interlocks of
        114,374 instances, not of the base that the ECO starts from.
      - low
      - The bound is taken from the base of the run that the ECO is judged on.
-     - ``signoff run signoff/umq_eco.toml`` (goal ``eco_changed_cells``)
+     - ``signoff run signoff/umq_eco.toml`` of ``fifth_pass``: 442 against 4,340, goal passed

@@ -951,7 +951,7 @@ that was balanced.
 
 Synthesis gives one clock gate to each enable, and the largest gates clock up to 170 registers
 over 70 um. A tree behind each gate would add three levels, so every gate is copied instead:
-its registers are split into groups of at most 20 within 40 um, and each group gets an SLVT
+its registers are split into groups of at most 14 within 32 um (review row C6), and each group gets an SLVT
 ``ICGx4`` at its centre on the same clock, enable and test enable. The gated nets then get no
 tree, and the gates hang on the register tree like registers, ten to a leaf buffer.
 

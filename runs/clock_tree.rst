@@ -214,7 +214,9 @@ RTL. ``make check-clock-tree`` on its final database with the extracted SPEF:
 On global routing the same tree read 303.8 ps and 73.1 ps at SS, so extraction and the
 estimate the tree was built on now agree within 13 ps. Sign-off's clock slew at TT is 64.6 ps
 on seven registers of one squeeze write buffer entry (121.8 ps before), behind a gate copy that
-drives 18 registers. Smaller groups for the copies on the longer spans are the next step.
+drives 18 registers. The fifth pass (``runs/fifth_pass.rst``) takes groups of at most 14
+registers within 32 um (1,015 copies): sign-off's clock slew at TT passes, and the extracted
+clock check reads 293.5 ps and 65.3 ps at SS, 168.3 ps and 37.9 ps at FF.
 
 The register-file offset of at least 30 ps at FF is no longer a target. It cannot be had with
 80 ps of skew on a tree of this size, so the register files are balanced with the registers

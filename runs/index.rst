@@ -22,6 +22,10 @@ timing_eco             detailed route     +5.1      0         +10.0    0        
 fourth_pass            sign-off           -11.3     -0.02     +0.4     0         0        13,380      fourth_pass.rst
 timing_eco (4th)       sign-off, partial  +13.7     0         +7.6     n/a       84       n/a         fourth_pass.rst
 io_eco (1st)           global route       n/a       n/a       n/a      0         stopped  n/a         io_eco.rst
+io_eco (2nd)           detailed route     n/a       n/a       n/a      0         stopped  n/a         io_eco.rst
+fifth_pass             detailed route     -1.8      -0.003    +3.9     0         0        n/a         fifth_pass.rst
+timing_eco (5th)       sign-off           +4.2      0         +6.4     n/a       148      13,666      fifth_pass.rst
+io_eco (5th)           sign-off           +4.2      0         +5.1     n/a       0        13,718      io_eco.rst
 =====================  =================  ========  ========  =======  ========  =======  ==========  ======================
 
 ``frozen_placement`` is the placement on the frozen outline (50.0% utilization).
@@ -41,3 +45,10 @@ parasitics. ``timing_eco (4th)`` is the timing ECO on it, judged by sign-off's s
 electrical, clocks, routing, parasitics, drc, lvs and placement checks; its DRC column is the
 router's count, which the kit's deck did not confirm. ``io_eco (1st)`` is the I/O ECO tried
 on the routed database of ``first_pass_route3``; its detailed routing was stopped.
+``io_eco (2nd)`` is the I/O ECO on the fourth pass's timing-ECO database with the timing ECO's
+route; it was stopped after the first iteration of detailed routing to free the routing lock.
+``fifth_pass`` is ``make signoff`` from a clean checkout; its row gives the flow's figures on
+the routed database before the timing ECO. ``timing_eco (5th)`` is the delivered base, judged
+by a whole ``signoff run``; its DRC column is the router's count after the ECO, which the kit's
+deck did not confirm. ``io_eco (5th)`` is the delivered ECO revision, judged by a whole
+``signoff run`` of ``signoff/umq_eco.toml`` (SIGNOFF PASS).

@@ -183,3 +183,67 @@ the fourth pass's timing-ECO database (``timing_eco (4th)`` in ``index.rst``), t
   1,882 marks (the timing ECO's first iteration left 752 to 836). The run was stopped there, so
   that the fifth pass could take the routing lock; whether this route converges is shown by the
   I/O ECO inside ``make signoff`` of the fifth pass (``runs/fifth_pass.rst``).
+
+Third try: inside ``make signoff`` of the fifth pass
+----------------------------------------------------
+
+The delivered ECO revision. ``make io-eco`` ran inside the fifth pass's ``make signoff``
+(``runs/fifth_pass.rst``) on the base of that run, the timing ECO's final database, with the
+scripts of commit f597ea7 (the route stage's log line of e4e1a8f aside). Its detailed route
+waited for the routing lock until the base's sign-off run had ended.
+
+- Repair and global routing: the script's figures after the repair at SS were all met (the
+  outputs +304.8 ps at FF); 531 nets lost their wires.
+- Detailed routing converged: 1,929, 89, 51, 7, 7 and 0 marks over six iterations, with no
+  DRT-1231 stop.
+- ``signoff run signoff/umq_eco.toml``: **SIGNOFF PASS**, 29 checks passed (antenna, rebuilt,
+  levels, faults and record not applicable). Its ``frozen`` check kept the clock tree, the
+  logic and the outline of the base.
+
+=======================================  ==========================  ==========================
+Figure                                   Base (``timing_eco``)       ECO (``io_eco``)
+=======================================  ==========================  ==========================
+Setup at SS, ``func`` / ``shift``        +4.2 ps / met               +4.2 ps / +806.0 ps
+Hold at FF, ``func`` and ``shift``       +6.4 ps                     +5.1 ps
+Added, removed (sign-off)                n/a                         195, 0
+Resized, moved (sign-off)                n/a                         123, 124 (442 in all,
+                                                                     against at most 4,340)
+Nets rerouted (sign-off)                 n/a                         558
+Changed share (``make check-eco``)       n/a                         414 instances, 0.38%
+clk insertion, skew at SS (own check)    293.5 ps, 65.3 ps           295.7 ps, 65.8 ps
+clk insertion, skew at FF (own check)    168.3 ps, 37.9 ps           170.0 ps, 38.4 ps
+Power at TT, IR drop                     38.7 mW                     38.8 mW, 1.57% (11.0 mV)
+Standard-cell area                       13,666 um2                  13,718 um2
+=======================================  ==========================  ==========================
+
+``make check-eco`` counts instances without filler by name, master, place and orientation;
+sign-off's ``frozen`` figures count differently and give 442. Both are under 4%.
+
+Wire length by layer and vias by cut layer before and after, from ``eco/route_stats.py`` on
+both final databases (``make io-eco-route-stats``), as the reference chapter "Cleaning Up
+Routed Nets & Analyzing Results" describes in its sections on wire-length and via statistics.
+No via of either route has more than one cut.
+
+=======  ==============  ==============  =====  ==============  ==============
+Layer    Base wire (um)  ECO wire (um)   Cut    Base vias       ECO vias
+=======  ==============  ==============  =====  ==============  ==============
+M2       147,131.6       148,867.5       V1     354,584         354,974
+M3       278,977.7       281,694.5       V2     663,570         665,575
+M4       208,184.0       212,615.6       V3     203,271         205,014
+M5       84,643.1        89,880.7        V4     43,594          44,801
+M6       83,424.4        86,396.0        V5     17,715          18,283
+M7       13,007.0        13,155.5        V6     3,450           3,513
+Total    815,367.7       832,609.7       all    1,286,184       1,292,160
+=======  ==============  ==============  =====  ==============  ==============
+
+The ECO adds 17,242 um of wire (2.1%), most of it on M4 and M5, where the 97 result nets run
+from the east side to the new pins, and 5,976 vias (0.5%).
+
+The project's own scripts on the ECO revision, in the same run: ``make check-eco`` (above),
+``make scan-sim`` (8 of 8 chains), ``make reset-sim`` (pass), ``make check-layout
+LAYOUT_EDGES=--eco-pins`` (result pins on the west half of the south edge, nothing else there)
+and ``make check-clock-tree`` with the ECO's SPEF (above) all passed. The worst setup and hold
+paths of each mode are in ``runs/io_eco_paths.txt``.
+
+What went unchecked: the ECO's hold at FF was not repaired by the ECO (it needed none: +5.1 ps);
+the base's rows of this table come from the base's sign-off run of the same ``make signoff``.

@@ -7,61 +7,76 @@ matching message. A background squeeze compacts the rings so that emptied segmen
 to the free list. The block is one flat level, `umq`, in ASAP7 at 900 MHz, with twelve
 128x64 register-file macros (eight entry banks and four handle banks).
 
-![umq routed](runs/fourth_pass.png)
+![umq routed](runs/fifth_pass.png)
 
-The routed GDS of run `fourth_pass` (see runs/), drawn with the kit's layer colours by
-`scripts/gds_picture.py`; the twelve register files are the six light columns in the middle.
+The routed GDS of the base revision of run `fifth_pass` (see runs/), drawn with the kit's
+layer colours by `scripts/gds_picture.py`; the twelve register files are the six light columns
+in the middle.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared on the RTL of commit d8c3619, and the
-outline is frozen at 202.284 x 169.290 um (34,245 um2 die, 1.2:1 core at 50.0% placed
-utilization). Since the freeze the RTL has changed three times, each for a reason on record:
-the link-table read left the admission path (a setup miss of 51.4 ps), every squeeze pass takes
-a read slot while an arrival waits (a starved arrival in a directed test), and the register
-arrays of the scan and squeeze units are declared packed (the RTL comparison could not pair
-them).
+The block is delivered in two revisions from run `fifth_pass` (runs/fifth_pass.rst): the
+base, and the I/O ECO revision with the result interface on the west half of the south edge
+and 580 ps arrival and result budgets (runs/io_eco.rst, doc/integration.rst). Both were built
+by `make signoff` from a clean checkout of commit e49d6d8 with an empty build folder.
 
-The fourth pass (runs/fourth_pass.rst) carries a fix for each class that the whole sign-off
-run of `first_pass_route3` left open. It is routed with no router violation, and a `signoff
-run` of every check but `rtl` and `record` on it gave 24 checks passed and three open:
-setup (-11.3 ps at SS on 3 endpoints), max transition (22 `SE` pins up to 0.331 ns) and clock
-slew at TT (64.6 ps on 7 pins). Hold is met at every corner, and the project's clock, layout,
-scan and reset scripts pass. The scripted timing ECO on that database (`timing_eco`) meets
-setup (+13.7 ps) and hold (+7.6 ps) and passes routing, DRC and LVS, with 15 slew misses left
-at FF. The RTL comparison was not run on this pass, whose scan unit
-predates the packed declarations; on a synthesized netlist of the current RTL it passes. Each
-open item is in signoff/pending with its figure and cause. One `make signoff` in one go from an
-empty build folder has not been run yet, so runs/signoff.csv still holds the figures of
-`first_pass_route3`.
+- Base: `signoff run signoff/umq.toml` gave **SIGNOFF PASS** (28 checks), on its second run
+  (see below).
+- I/O ECO revision: `signoff run signoff/umq_eco.toml` gave **SIGNOFF PASS** (29 checks).
+- The project's own scan, reset, layout and clock-tree scripts passed on both revisions, and
+  the changed-cell count of the ECO passed (0.38% against 4%).
 
-| Target | Specification | Measured | Run |
+What is not closed, in the strict sense of the closure and release goals:
+
+- `make signoff` did not run in one go. Its recipe was changed while it ran (the base's checks
+  were moved ahead of the I/O ECO's route), so after the timing ECO the running make was
+  stopped and the rest of the target was started by hand in the same checkout. Four commits
+  were pulled in while it ran; none changed a flow input before its stage had run
+  (runs/fifth_pass.rst lists them).
+- The base's sign-off inside the run said SIGNOFF FAIL only because four rows of the pending
+  list were stale; the second run of the base's sign-off, with the rows removed, was run by
+  hand on the same databases.
+- The timing ECO's detailed route stopped three times with DRT-1231 and was restarted each
+  time (1 h 35 min), and its router kept 148 marks that sign-off's routing, DRC and LVS checks
+  did not find.
+- The RTL comparison is not a full proof: 29 of 38,604 compare points rest on 20,000 random
+  cycles, and it holds `scan_en` at 0.
+
+Every figure that passes through the register file rests on its typical-only Liberty view and
+is an estimate.
+
+| Target | Specification | Base (`timing_eco`) | I/O ECO (`io_eco`) |
 |---|---|---|---|
-| Appends per cycle, sustained | 1.0 | 1.000 | bench `test=workload` |
-| Scan rate | 7.2 G entries/s | 8 entries/cycle, 7.20 G entries/s at 1.111 ns | bench, `signoff` goals |
-| First-row hit latency | at most 10 cycles | 8 cycles | bench `test=latency` |
-| Each further row | at most 1 cycle | 1 cycle | bench `test=latency` |
-| clk at SS | 1.111 ns | setup WNS -11.3 ps on 3 endpoints, extracted (missed); +13.7 ps after the timing ECO | `fourth_pass`; `timing_eco` |
-| Hold | met at every corner | +0.4 ps at FF, extracted; +7.6 ps after the timing ECO | `fourth_pass`; `timing_eco` |
-| Max transition | 0.32 ns | 22 pins over at SS, worst 0.331 ns (missed); after the timing ECO met at SS and TT, 15 pins at FF up to 0.327 ns (missed) | `fourth_pass`; `timing_eco` |
-| Clock slew at TT | 60 ps | 64.6 ps on 7 register clock pins (missed) | `fourth_pass` |
-| Insertion delay | at most 350 ps | 291.1 ps at SS, 166.7 ps at FF, extracted | `fourth_pass` |
-| Skew | at most 80 ps | 72.0 ps at SS, 44.6 ps at FF, extracted | `fourth_pass` |
-| Instances | about 100,000 planned at `RINGS` = 16 (first estimate 50,000) | 98,854 cells synthesized; 100,076 placed standard cells and 6,034 taps | `fourth_pass` |
-| SLVT share | at most 28% | 20.5% | `fourth_pass` |
-| Utilization | 50% at 1.2:1 | 50.0% placed; 13,380 um2 of cells after routing | `fourth_pass` |
-| Die area (goal) | at most 34,245 um2 | 34,245 um2 | `fourth_pass` |
-| Power, IR drop | 2% drop per rail | 37.5 mW at TT; 1.74% (12.2 mV) | `fourth_pass` |
-| Edges, macro orientation | as specified | pass (`make check-layout`, 10 of 10) | `fourth_pass` |
-| Scan | chains by clock domain | 8 chains, shift checked on the final netlist (`make scan-sim`) | `fourth_pass` |
-| Routing, DRC, LVS | clean | pass in `signoff` | `fourth_pass` |
-| RTL comparison | final netlist equals the RTL | not run on `fourth_pass`; pass on a synthesized netlist of the current RTL | synthesis of commit 0ee30ac with the packed arrays |
-| Mutants, coverage | 85% / 70%, 90% of lines and branches | 29 of 30 and 20 of 20 control mutants (one more equivalent); 99.9% lines, 99.8% branches | `signoff run --only mutants,coverage` at commit 0d642ff |
-| Top-level I/O ECO, second revision views | per specification | scripts in eco/, tried on the routed base of `first_pass_route3` to global routing; not delivered | |
+| Appends per cycle, sustained | 1.0 | 1.000 (bench `test=workload`) | same RTL |
+| Scan rate | 7.2 G entries/s | 8 entries/cycle, 7.20 G entries/s | same RTL |
+| First-row hit latency | at most 10 cycles | 8 cycles (bench `test=latency`) | same RTL |
+| Each further row | at most 1 cycle | 1 cycle | same RTL |
+| clk at SS, setup | 1.111 ns | +4.2 ps, extracted | +4.2 ps |
+| Hold at FF | met | +6.4 ps | +5.1 ps |
+| Max transition, clock slew at TT | 0.32 ns, 60 ps | met (sign-off `electrical`, `clocks`) | met |
+| Insertion delay | at most 350 ps | 293.5 ps at SS, 168.3 ps at FF, extracted | 295.7 ps, 170.0 ps |
+| Skew | at most 80 ps | 65.3 ps at SS, 37.9 ps at FF | 65.8 ps, 38.4 ps |
+| Instances | about 100,000 planned at `RINGS` = 16 (first estimate 50,000) | 98,775 cells synthesized; 108,519 instances without filler after routing | 442 changed (sign-off), 0.38% (`make check-eco`) |
+| SLVT share | at most 28% | 19.9% | 19.9% |
+| Utilization | 50% at 1.2:1 | 50.0% at global placement; 13,666 um2 of cells routed | 13,718 um2 |
+| Die area (goal) | at most 34,245 um2 | 34,245 um2 | 34,245 um2 |
+| Power, IR drop | 2% drop per rail | 38.7 mW at TT; 1.57% (11.0 mV) | 38.8 mW; 1.57% (11.0 mV) |
+| Edges, macro orientation | as specified | pass (`make check-layout`) | pass, result pins south-west (`--eco-pins`) |
+| Scan | chains by clock domain | 8 chains, shift passes on the final netlist | pass |
+| Routing, DRC, LVS | clean | pass | pass |
+| RTL comparison | final netlist equals the RTL | pass (not a full proof, see above) | pass |
+| Mutants, coverage | 85% / 70%, 90% of lines and branches | pass in sign-off | pass |
+| Wire | | 815,368 um, 1,286,184 vias | 832,610 um, 1,292,160 vias |
 
-The figures of `fourth_pass` come from the sources that runs/fourth_pass.rst names (the flow
-of commit 8d8b996, with the scan unit of commit 1cf2e4e). Every figure that passes through the
-register file rests on its typical-only Liberty view and is an estimate.
+All figures are from run `fifth_pass` at commit e49d6d8 (flow and RTL), judged by sign-off as
+runs/fifth_pass.rst and runs/io_eco.rst describe.
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`, on the commit that records run `fifth_pass` and its two SIGNOFF
+PASS verdicts.
+Its figures are those of the table above. The implementation sources of the release are those
+of commit e49d6d8, which the run built, with the later changes that runs/fifth_pass.rst lists.
 
 ## Tools
 
@@ -78,9 +93,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus
 This runs the lock, design, bench, coverage and mutant checks of `signoff` on the RTL, the flow
 through global placement at full size, `signoff run --early` on the placed database, and
 the floorplan check with its own failing case. CI runs it through `.ci/run`. On a clean
-clone it took 23 minutes 45 seconds with an empty HOME at commit d4ce856, while an ECO routing
-and a sign-off run shared the machine. Its longest path is synthesis and the global placement
-of the full design (5 and 18 minutes), and the other checks run beside them.
+clone it passed 6 of 6 in 16 minutes 50 seconds with an empty HOME at commit e4e1a8f (at low
+priority, while a sign-off run shared the machine). Its longest path is synthesis and the
+global placement of the full design (4 and 12 minutes), and the other checks run beside them.
 
 Other targets:
 
@@ -93,7 +108,7 @@ Other targets:
 | `make -f flow.mk eco`, `make io-eco`, `make check-eco` | the timing ECO on the routed block (the base revision's last stage), the I/O ECO from it, and the count of the cells that the I/O ECO changed |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, and the four-state reset run, on the final netlist |
 | `make check-clock-tree`, `make check-layout` | insertion and skew at SS and FF, and the layout targets |
-| `make signoff` | every stage of both revisions from the sources to GDS, the views, `signoff run` of each, and the project's scripts; hours, outside CI. It has not yet been run in one go: the fourth pass ran its stages one at a time |
+| `make signoff` | every stage of both revisions from the sources to GDS, the views, `signoff run` of each, and the project's scripts; about five and a half hours, outside CI |
 
 ## Layout of the repository
 
