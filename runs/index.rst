@@ -26,6 +26,9 @@ io_eco (2nd)           detailed route     n/a       n/a       n/a      0        
 fifth_pass             detailed route     -1.8      -0.003    +3.9     0         0        n/a         fifth_pass.rst
 timing_eco (5th)       sign-off           +4.2      0         +6.4     n/a       148      13,666      fifth_pass.rst
 io_eco (5th)           sign-off           +4.2      0         +5.1     n/a       0        13,718      io_eco.rst
+sixth_pass             detailed route     -1.8      -0.003    +3.9     0         0        n/a         sixth_pass.rst
+timing_eco (6th)       sign-off           +4.2      0         +6.4     n/a       148      13,666      sixth_pass.rst
+io_eco (6th)           sign-off           +4.2      0         +5.1     n/a       0        13,718      sixth_pass.rst
 =====================  =================  ========  ========  =======  ========  =======  ==========  ======================
 
 ``frozen_placement`` is the placement on the frozen outline (50.0% utilization).
@@ -52,3 +55,6 @@ the routed database before the timing ECO. ``timing_eco (5th)`` is the delivered
 by a whole ``signoff run``; its DRC column is the router's count after the ECO, which the kit's
 deck did not confirm. ``io_eco (5th)`` is the delivered ECO revision, judged by a whole
 ``signoff run`` of ``signoff/umq_eco.toml`` (SIGNOFF PASS).
+``sixth_pass`` is one ``make signoff`` of commit d5a344b from a clean clone, started once and
+left alone; its three rows give the same kinds of figures as the fifth pass's rows, and equal
+them. The README's figures come from it.

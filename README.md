@@ -9,36 +9,30 @@ to the free list. The block is one flat level, `umq`, in ASAP7 at 900 MHz, with 
 
 ![umq routed](runs/fifth_pass.png)
 
-The routed GDS of the base revision of run `fifth_pass` (see runs/), drawn with the kit's
-layer colours by `scripts/gds_picture.py`; the twelve register files are the six light columns
-in the middle.
+The routed GDS of the base revision, drawn with the kit's layer colours by
+`scripts/gds_picture.py` from run `fifth_pass`; run `sixth_pass` draws the same picture byte for
+byte. The twelve register files are the six light columns in the middle.
 
 ## Status
 
-The block is delivered in two revisions from run `fifth_pass` (runs/fifth_pass.rst): the
-base, and the I/O ECO revision with the result interface on the west half of the south edge
-and 580 ps arrival and result budgets (runs/io_eco.rst, doc/integration.rst). Both were built
-by `make signoff` from a clean checkout of commit e49d6d8 with an empty build folder.
+The block is delivered in two revisions: the base, and the I/O ECO revision with the result
+interface on the west half of the south edge and 580 ps arrival and result budgets
+(runs/io_eco.rst, doc/integration.rst). Both were built and judged by run `sixth_pass`
+(runs/sixth_pass.rst): one `make signoff`, started once and left alone, on a clean clone of
+commit d5a344b (tag `v1.0`) with an empty build folder.
 
-- Base: `signoff run signoff/umq.toml` gave **SIGNOFF PASS** (28 checks), on its second run
-  (see below).
+- Base: `signoff run signoff/umq.toml` gave **SIGNOFF PASS** (28 checks).
 - I/O ECO revision: `signoff run signoff/umq_eco.toml` gave **SIGNOFF PASS** (29 checks).
 - The project's own scan, reset, layout and clock-tree scripts passed on both revisions, and
   the changed-cell count of the ECO passed (0.38% against 4%).
+- The base came out as in the fifth pass, figure for figure: its final database has the same
+  SHA-256.
 
-What is not closed, in the strict sense of the closure and release goals:
+What is open:
 
-- `make signoff` did not run in one go. Its recipe was changed while it ran (the base's checks
-  were moved ahead of the I/O ECO's route), so after the timing ECO the running make was
-  stopped and the rest of the target was started by hand in the same checkout. Four commits
-  were pulled in while it ran; none changed a flow input before its stage had run
-  (runs/fifth_pass.rst lists them).
-- The base's sign-off inside the run said SIGNOFF FAIL only because four rows of the pending
-  list were stale; the second run of the base's sign-off, with the rows removed, was run by
-  hand on the same databases.
-- The timing ECO's detailed route stopped three times with DRT-1231 and was restarted each
-  time (1 h 35 min), and its router kept 148 marks that sign-off's routing, DRC and LVS checks
-  did not find.
+- The timing ECO's detailed route stops three times with DRT-1231 and is restarted by the
+  stage each time (1 h 55 min in all), and its router keeps 148 marks that sign-off's routing,
+  DRC and LVS checks do not find.
 - The RTL comparison is not a full proof: 29 of 38,604 compare points rest on 20,000 random
   cycles, and it holds `scan_en` at 0.
 
@@ -68,15 +62,15 @@ is an estimate.
 | Mutants, coverage | 85% / 70%, 90% of lines and branches | pass in sign-off | pass |
 | Wire | | 815,368 um, 1,286,184 vias | 832,610 um, 1,292,160 vias |
 
-All figures are from run `fifth_pass` at commit e49d6d8 (flow and RTL), judged by sign-off as
-runs/fifth_pass.rst and runs/io_eco.rst describe.
+All figures are from run `sixth_pass` at commit d5a344b, judged by sign-off as
+runs/sixth_pass.rst describes (runs/io_eco.rst for the ECO's method). Run `fifth_pass`, on the
+same implementation sources, gave the same figures.
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`, on the commit that records run `fifth_pass` and its two SIGNOFF
-PASS verdicts.
-Its figures are those of the table above. The implementation sources of the release are those
-of commit e49d6d8, which the run built, with the later changes that runs/fifth_pass.rst lists.
+Release 1.0 is tag `v1.0`, on commit d5a344b. Run `sixth_pass` built that commit in one
+`make signoff` from a clean clone and gave the two verdicts and the figures of the table above.
+The later commits add the run's records and change no implementation source.
 
 ## Tools
 
@@ -94,7 +88,8 @@ This runs the lock, design, bench, coverage and mutant checks of `signoff` on th
 through global placement at full size, `signoff run --early` on the placed database, and
 the floorplan check with its own failing case. CI runs it through `.ci/run`. On a clean
 clone it passed 6 of 6 in 16 minutes 50 seconds with an empty HOME at commit e4e1a8f (at low
-priority, while a sign-off run shared the machine). Its longest path is synthesis and the
+priority, while a sign-off run shared the machine), and CI on commit d5a344b passed in 15
+minutes. Its longest path is synthesis and the
 global placement of the full design (4 and 12 minutes), and the other checks run beside them.
 
 Other targets:
