@@ -52,9 +52,10 @@ define write_views
 	done
 	cp $(FLOW_WORK)/results/asap7/umq/$(1)/6_final.gds $(3)/umq.gds
 	cp $(FLOW_WORK)/results/asap7/umq/$(1)/6_final.spef $(3)/umq.spef
+	python3 scripts/check_lef_clocks.py $(3)/umq.lef
 endef
 
-.PHONY: views-base views-io-eco
+.PHONY: views-base views-io-eco test-check-lef-clocks
 
 views: views-base views-io-eco
 
@@ -63,6 +64,11 @@ views-base:
 
 views-io-eco:
 	$(call write_views,$(IO_ECO_VARIANT),eco,$(IO_ECO_VIEWS))
+
+# The clock pin check must reject an abstract whose clk is USE SIGNAL.
+test-check-lef-clocks:
+	! python3 scripts/check_lef_clocks.py tests/cases/views/clock_use_signal.lef > build/check_lef_clocks.log
+	grep -q "^FAIL  pin clk: USE SIGNAL" build/check_lef_clocks.log
 
 # Every level from the sources to GDS for both revisions, then sign-off and the project's own
 # scripts. The base revision is the timing ECO's result on the routed block, and the I/O ECO

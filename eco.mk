@@ -11,14 +11,14 @@ IO_ECO_ORFS = $(ORFS) FLOW_VARIANT=$(IO_ECO_VARIANT)
 # IO_ECO_BASE picks the routed base, the timing ECO's results by default.
 IO_ECO_BASE ?= $(FLOW_WORK)/results/asap7/umq/$(ECO_VARIANT)
 
-# Detailed routing of this block has taken up to 36 GB, so the ECO's route runs only while it
-# holds the routing lock that every routed run on this machine shares.
+# The ECO's detailed route holds the routing lock that every routed run on this machine shares
+# (flow/eco_route.tcl).
 io-eco: sources
 	$(IO_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/io_eco.tcl RUN_LOG_NAME_STEM=io_eco \
 		UMQ_IO_ECO_BASE=$(IO_ECO_BASE) UMQ_IO_ECO_SDC=eco/umq_flow.sdc
 	test -f $(IO_ECO_RESULTS)/5_1_io_eco_grt.odb
-	mkdir -p $(dir $(ROUTE_LOCK))
-	flock $(ROUTE_LOCK) $(IO_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/io_eco_route.tcl RUN_LOG_NAME_STEM=io_eco_route
+	rm -f $(IO_ECO_RESULTS)/6_1_fill.odb
+	$(call eco_route,$(IO_ECO_ORFS),$(IO_ECO_RESULTS),5_1_io_eco_grt.odb,io_eco_route)
 	test -f $(IO_ECO_RESULTS)/6_1_fill.odb
 	$(IO_ECO_ORFS) do-6_report
 	$(IO_ECO_ORFS) do-gds

@@ -99,16 +99,58 @@ $(MACRO_VIEW): $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib scri
 early: $(MACRO_VIEW)
 	signoff run signoff/umq.toml -j 8 --early $(PLACED) --out build/signoff/early
 
+# Detailed route of an ECO, a new session a try (flow/eco_route.tcl)
+# $(1) is the variant's flow command, $(2) its results folder, $(3) the globally routed database
+# there and $(4) the stem of the route's logs and reports. The nets that flow/eco_pin_points.py
+# lists lose their wires first. A try that stops with DRT-1231 adds one net to the list, and the
+# next try starts again from $(3).
+ECO_ROUTE_TRIES := 6
+
+define eco_route
+( mkdir -p $(dir $(ROUTE_LOCK)) && rm -f $(2)/$(4)_strip.txt && \
+	openroad -python -exit $(CURDIR)/flow/eco_pin_points.py --odb $(2)/$(3) --out $(2)/$(4)_strip.txt \
+		> $(2)/$(4)_pin_points.log 2>&1 && tail -n 1 $(2)/$(4)_pin_points.log && \
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+		stops=$$(cat $(2)/$(4)_strip.txt 2>/dev/null | wc -l); \
+		flock $(ROUTE_LOCK) $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(4)_$$try \
+			UMQ_ROUTE_ODB=$(3) UMQ_ROUTE_STEM=$(4) && exit 0; \
+		[ "$$(cat $(2)/$(4)_strip.txt 2>/dev/null | wc -l)" -gt "$$stops" ] || exit 1; \
+	done; \
+	echo "ECO route: no try of $(ECO_ROUTE_TRIES) finished"; \
+	exit 1 )
+endef
+
 # Timing ECO on the routed block, in a variant of its own
-# The ECO reads base's final database and writes 6_1_fill.odb here, from which the final report
-# and GDS steps make the variant's own 6_final views. They run one after the other because the
-# GDS is streamed from the report's DEF.
+# The ECO reads base's final database. When its repair changes nothing it writes that database
+# through as 6_1_fill.odb; otherwise it writes 6_0_eco_grt.odb for the detailed route. The
+# final report and GDS steps then make the variant's own 6_final views, one after the other
+# because the GDS is streamed from the report's DEF.
 ECO_VARIANT := timing_eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/umq/$(ECO_VARIANT)
 
 .PHONY: eco
 eco: sources
-	mkdir -p $(dir $(ROUTE_LOCK))
-	flock $(ROUTE_LOCK) $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) UMQ_ECO_SOURCE=base \
+	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) UMQ_ECO_SOURCE=base \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	if [ -f $(ECO_RESULTS)/6_0_eco_grt.odb ]; then \
+		$(call eco_route,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT),$(ECO_RESULTS),6_0_eco_grt.odb,6_0_eco_route); \
+	fi
 	$(ORFS) do-6_report FLOW_VARIANT=$(ECO_VARIANT)
 	$(ORFS) do-gds FLOW_VARIANT=$(ECO_VARIANT)
+
+# Router marks of an ECO's route by class, with the shapes of each short
+MARKS_VARIANT ?= $(ECO_VARIANT)
+MARKS_STEM ?= 6_0_eco_route
+MARKS_BASE ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: route-marks test-route-marks
+route-marks:
+	openroad -python -exit scripts/route_marks.py --shorts \
+		--report $(FLOW_WORK)/reports/asap7/umq/$(MARKS_VARIANT)/$(MARKS_STEM)_drc.rpt \
+		--odb $(FLOW_WORK)/results/asap7/umq/$(MARKS_VARIANT)/6_1_fill.odb --base $(MARKS_BASE)
+
+# The count must stop on a report line that it cannot read.
+test-route-marks:
+	! openroad -python -exit scripts/route_marks.py --report tests/cases/route_marks/unknown_source.rpt \
+		--odb $(FLOW_RESULTS)/6_final.odb > $(FLOW_WORK)/route_marks_case.log 2>&1
+	grep -q "^FAIL  the marks could not be read: .*unread source" $(FLOW_WORK)/route_marks_case.log

@@ -298,8 +298,8 @@ delivered base. ``make views-base`` writes its views.
 
 The ECO revision is built by ``make io-eco`` from ``eco.mk``. It reads the final database and
 SPEF of the base (``IO_ECO_BASE``, the timing ECO's results by default), runs
-``eco/io_eco.tcl`` and ``eco/io_eco_route.tcl`` in the flow variant ``io_eco`` and writes a
-final database, SPEF and GDS of that variant. ``make views-io-eco`` writes its views. It is
+``eco/io_eco.tcl`` and then the ECO route that the timing ECO uses (``flow/eco_route.tcl``) in
+the flow variant ``io_eco``, and writes a final database, SPEF and GDS of that variant. ``make views-io-eco`` writes its views. It is
 judged by ``signoff run signoff/umq_eco.toml``, and ``make check-eco`` counts the changed cells
 against the base.
 
@@ -326,7 +326,9 @@ same files:
      - Layout, with the twelve register files as black boxes because the GDS of the kit's
        macro is an empty stub
    * - ``umq.lef``
-     - Abstract with the pins above and M1 to M9 blocked over the outline
+     - Abstract with the pins above and M1 to M9 blocked over the outline. ``clk`` and
+       ``ring_clk`` are ``USE CLOCK``, as in the timing models, and ``make views`` checks that
+       with ``scripts/check_lef_clocks.py``.
    * - ``umq_slow.lib``, ``umq_fast.lib``
      - Timing models at SS and FF, with propagated clocks and without the assumed port driver
    * - ``umq.v``

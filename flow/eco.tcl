@@ -62,6 +62,26 @@ log_cmd repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 log_cmd repair_timing -hold -hold_margin 10 -verbose
 eco_figures "After the repair, on the parasitics of the unchanged nets"
 
+set changed [expr {[dict size $cells_before] - [llength [$block getInsts]]}]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+            || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr changed
+    }
+}
+
+# Nothing to change
+# The routed block then goes through as a copy of its file, and the route session is skipped.
+file delete $::env(RESULTS_DIR)/6_0_eco_grt.odb
+if {$changed == 0} {
+    utl::info FLW 984 "The repair changed nothing; the routed block is written through"
+    file copy -force $::env(RESULTS_DIR)/$source/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
+file delete $::env(RESULTS_DIR)/6_1_fill.odb
+
 # Legalize new and resized cells only
 set held {}
 foreach inst [$block getInsts] {
@@ -100,13 +120,6 @@ foreach net [$block getNets] {
 utl::info FLW 981 "Touched nets to route again: $touched"
 log_cmd global_route -end_incremental -verbose
 
-# Detailed routing, the nets without wires first (eco_route.tcl)
-source $::env(UMQ_FLOW)/eco_route.tcl
-eco_detailed_route $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-
-# Fill and write
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The detailed route runs in sessions of its own (eco_route.tcl), under the routing lock.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -49,6 +49,10 @@ write_timing_model -library_name umq_$corner $views/umq_$corner.lib
 
 # Abstract and netlist, written once
 if {$corner eq "slow"} {
+    # The ports are placed as plain signals, and the abstract takes USE from the port.
+    foreach name {clk ring_clk} {
+        [[ord::get_db_block] findBTerm $name] setSigType CLOCK
+    }
     write_abstract_lef -bloat_occupied_layers $views/umq.lef
     write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $views/umq.v
 }

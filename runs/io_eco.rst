@@ -5,7 +5,7 @@ The next revision of the umq block takes its result interface (the 97 ``res_*`` 
 west half of the south edge instead of the east edge, and in ``func`` the arrival inputs and the
 result outputs get 580 ps of outside delay instead of 450 ps. The RTL, the flow and the base
 constraints stay as they are. The change is made as an ECO on the base's routed database by
-``make io-eco`` (``eco/io_eco.tcl``, then ``eco/io_eco_route.tcl`` under the routing lock), and
+``make io-eco`` (``eco/io_eco.tcl``, then its detailed route under the routing lock), and
 its results are the flow variant ``io_eco``. Sign-off reads them through
 ``signoff/umq_eco.toml``, whose modes use ``eco/umq_func.sdc`` and ``eco/umq_shift.sdc``.
 
@@ -155,7 +155,8 @@ What failed or went unchecked
 Second try: the route of the timing ECO
 ---------------------------------------
 
-The held copies were dropped. ``eco/io_eco_route.tcl`` now calls the detailed route stage that
+The held copies were dropped. The ECO's route script (``eco/io_eco_route.tcl`` at the time, now
+merged into ``flow/eco_route.tcl``) now calls the detailed route stage that
 the timing ECO uses (``flow/eco_route.tcl``): the whole block in memory under the routing
 lock, the nets without wires routed, every other net kept unless the router must move it, a
 DRT-1231 retry, and a count of the nets whose wires the router changed. The second try ran on

@@ -40,6 +40,7 @@ names=()
 make macro-views > build/check/macro-views.log 2>&1 || { cat build/check/macro-views.log; exit 1; }
 background function make function JOBS=7
 background test-check-floorplan make -f flow.mk test-check-floorplan
+background test-check-lef-clocks make test-check-lef-clocks
 
 step synth make -f flow.mk synth
 step global-place make -f flow.mk global-place
