@@ -6,8 +6,9 @@ is a fault that could be shown with a failing case, the fix as built, and the te
 covers it. Rows R1 to R12 come from the first review and rows S1 to S4 from a second review of
 the revised plan. Rows M1 to M3 are faults that the ordering models found in the rules as
 first drafted. Rows W1 to W3 are weaknesses found after the RTL was written, rows C1 to
-C8 are faults found in closure of the routed block that changed the design or the flow, and
-rows E1 to E4 are faults that the I/O ECO work found. Rule
+C8 are faults found in closure of the routed block that changed the design or the flow,
+rows E1 to E4 are faults that the I/O ECO work found, and rows F1 to F3 are faults of
+release 1.0's timing ECO and hand-off views. Rule
 numbers refer to the section Ordering rules and interlocks of
 :doc:`Madura-UMQ plan <plan>`, and bench runs are named by their ``test=`` argument.
 
@@ -322,3 +323,34 @@ numbers refer to the section Ordering rules and interlocks of
      - low
      - The bound is taken from the base of the run that the ECO is judged on.
      - ``signoff run signoff/umq_eco.toml`` of ``fifth_pass``: 442 against 4,340, goal passed
+   * - F1
+     - After a DRT-1231 stop, the timing ECO called ``detailed_route`` again in the same
+       session. The router keeps its copy of the design between calls, so each round started
+       with the stopped round's wires and marks (335, 383, 431 and 484 after the first
+       iteration of rounds 1 to 4), and 148 marks were left after 64 iterations.
+     - high
+     - Every try of an ECO's detailed route is a new session on the ECO's globally routed
+       database (``flow/eco_route.tcl``), under ``make``'s loop of at most six tries.
+     - Timing ECO of ``seventh_pass``, try ``eco_session``: a new session repeats round 1
+       mark for mark and stops on the same pin (``runs/eco_route.rst``)
+   * - F2
+     - The route stopped with DRT-1231 on D pins of untouched flops whose M2 wire ends on the
+       pin at a gcell line, with the pin's access point on the other side of that line. A
+       routing box that ends on the line takes in the pin but none of its access points.
+       The routed block has 1,935 such nets.
+     - high
+     - ``flow/eco_pin_points.py`` lists those nets, and they lose their wires ahead of the
+       ECO's first try.
+     - Timing ECO of ``seventh_pass``, try ``eco_pin_points``: 8,264 marks to 0 in five
+       iterations, no stop; I/O ECO of ``seventh_pass``: 9,634 marks
+       to 0 in seven iterations, no stop (``runs/eco_route.rst``)
+   * - F3
+     - The LEF abstracts of both revisions gave ``clk`` and ``ring_clk`` as ``USE SIGNAL``,
+       while their Liberty views mark them as clocks, so a top-level tool would not treat
+       them as clocks.
+     - medium
+     - The views session marks both ports as clocks before it writes the abstract, and
+       ``make views`` checks the abstract with ``scripts/check_lef_clocks.py``.
+     - ``make test-check-lef-clocks`` (fails on an abstract with ``clk`` as ``USE SIGNAL``);
+       ``make views`` of ``seventh_pass``: both pins ``USE CLOCK``
+       in the abstracts of both revisions

@@ -29,6 +29,10 @@ io_eco (5th)           sign-off           +4.2      0         +5.1     n/a      
 sixth_pass             detailed route     -1.8      -0.003    +3.9     0         0        n/a         sixth_pass.rst
 timing_eco (6th)       sign-off           +4.2      0         +6.4     n/a       148      13,666      sixth_pass.rst
 io_eco (6th)           sign-off           +4.2      0         +5.1     n/a       0        13,718      sixth_pass.rst
+seventh_pass           detailed route     -1.8      -0.003    +3.9     0         0        n/a         eco_route.rst
+eco_session (7th)      detailed route     n/a       n/a       n/a      n/a       stopped  n/a         eco_route.rst
+timing_eco (7th)       sign-off, partial  +3.6      0         +6.1     n/a       0        13,666      eco_route.rst
+io_eco (7th)           sign-off, partial  +3.8      0         +5.8     n/a       0        13,718      eco_route.rst
 =====================  =================  ========  ========  =======  ========  =======  ==========  ======================
 
 ``frozen_placement`` is the placement on the frozen outline (50.0% utilization).
@@ -58,3 +62,9 @@ deck did not confirm. ``io_eco (5th)`` is the delivered ECO revision, judged by 
 ``sixth_pass`` is one ``make signoff`` of commit d5a344b from a clean clone, started once and
 left alone; its three rows give the same kinds of figures as the fifth pass's rows, and equal
 them. The README's figures come from it.
+``seventh_pass`` rebuilt the base from the release 1.0 flow up to its final database and
+repeated ``sixth_pass``. ``eco_session`` is its timing ECO routed in one new session without
+the rerouted net list; it stopped with DRT-1231 in the third iteration, as the first round of
+release 1.0 had. ``timing_eco (7th)`` and ``io_eco (7th)`` are both ECOs with the new route,
+judged by sign-off's slack, clocks, electrical, parasitics, corners, placement and routing
+checks only; their DRC column is the ECO router's own count.

@@ -76,9 +76,9 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
-# At most 4% of the base's instances may be added, removed, resized or moved. The base of run
-# fifth_pass (its timing ECO's final database) has 108,519 instances without filler, so the
-# bound is 4,340. A rebuild that changes the base's count needs this bound taken again;
+# At most 4% of the base's instances may be added, removed, resized or moved. The base of runs
+# fifth_pass to seventh_pass (the timing ECO's final database) has 108,519 instances without
+# filler, so the bound is 4,340. A rebuild that changes the base's count needs this bound taken again;
 # make check-eco computes the share against the base it is given.
 [[goal]]
 figure = "eco_changed_cells"

@@ -15,29 +15,40 @@ byte. The twelve register files are the six light columns in the middle.
 
 ## Status
 
-The block is delivered in two revisions: the base, and the I/O ECO revision with the result
-interface on the west half of the south edge and 580 ps arrival and result budgets
+Release 1.0 (commit d5a344b) delivers two revisions: the base, and the I/O ECO revision with
+the result interface on the west half of the south edge and 580 ps arrival and result budgets
 (runs/io_eco.rst, doc/integration.rst). Both were built and judged by run `sixth_pass`
 (runs/sixth_pass.rst): one `make signoff`, started once and left alone, on a clean clone of
-commit d5a344b (tag `v1.0`) with an empty build folder.
+that commit with an empty build folder.
 
 - Base: `signoff run signoff/umq.toml` gave **SIGNOFF PASS** (28 checks).
 - I/O ECO revision: `signoff run signoff/umq_eco.toml` gave **SIGNOFF PASS** (29 checks).
 - The project's own scan, reset, layout and clock-tree scripts passed on both revisions, and
   the changed-cell count of the ECO passed (0.38% against 4%).
-- The base came out as in the fifth pass, figure for figure: its final database has the same
-  SHA-256.
+- The delivered base still holds 148 marks of its timing ECO's own detailed router, which
+  sign-off's routing, DRC and LVS checks did not find (runs/eco_route.rst).
+
+Release 1.1 removes those marks. The timing ECO's route now runs a new session a try and
+reroutes first the nets that could stop the router (runs/eco_route.rst). Run `seventh_pass`
+built the base from the release 1.0 flow and then took both ECOs through the new route, at
+commit 4de1c8e with the same scripts as this commit:
+
+- Timing ECO: 0 router marks in one try, no DRT-1231 stop, 36 min instead of 1 h 55 min.
+- I/O ECO from that base: 0 router marks in one try, changed share 0.38% (`make check-eco`).
+- Sign-off's slack, clocks, electrical, parasitics, corners, placement and routing checks
+  passed on both, as did `frozen` on the I/O ECO, and the four own scripts passed on both.
 
 What is open:
 
-- The timing ECO's detailed route stops three times with DRT-1231 and is restarted by the
-  stage each time (1 h 55 min in all), and its router keeps 148 marks that sign-off's routing,
-  DRC and LVS checks do not find.
+- Release 1.1 is not yet released. The run that releases it, one `make signoff` of the release
+  commit from a clean clone, has not been made, so `seventh_pass` has no full sign-off run and
+  runs/signoff.csv still holds `sixth_pass`.
 - The RTL comparison is not a full proof: 29 of 38,604 compare points rest on 20,000 random
   cycles, and it holds `scan_en` at 0.
 
 Every figure that passes through the register file rests on its typical-only Liberty view and
-is an estimate.
+is an estimate. The table gives release 1.0's figures, with `seventh_pass`'s where they were
+measured.
 
 | Target | Specification | Base (`timing_eco`) | I/O ECO (`io_eco`) |
 |---|---|---|---|
@@ -62,15 +73,37 @@ is an estimate.
 | Mutants, coverage | 85% / 70%, 90% of lines and branches | pass in sign-off | pass |
 | Wire | | 815,368 um, 1,286,184 vias | 832,610 um, 1,292,160 vias |
 
-All figures are from run `sixth_pass` at commit d5a344b, judged by sign-off as
+The figures above are from run `sixth_pass` at commit d5a344b, judged by sign-off as
 runs/sixth_pass.rst describes (runs/io_eco.rst for the ECO's method). Run `fifth_pass`, on the
 same implementation sources, gave the same figures.
 
-## Release 1.0
+Run `seventh_pass` at commit 4de1c8e, with the new ECO route, against `sixth_pass`
+(runs/eco_route.rst; partial sign-off and own scripts only, as listed above):
 
-Release 1.0 is tag `v1.0`, on commit d5a344b. Run `sixth_pass` built that commit in one
-`make signoff` from a clean clone and gave the two verdicts and the figures of the table above.
-The later commits add the run's records and change no implementation source.
+| Figure | Base, 1.0 | Base, `seventh_pass` | I/O ECO, 1.0 | I/O ECO, `seventh_pass` |
+|---|---|---|---|---|
+| ECO router's marks | 148 | 0 | 0 | 0 |
+| DRT-1231 stops, route tries | 3, 4 rounds in one session | 0, 1 | 0, 1 | 0, 1 |
+| clk at SS, setup | +4.2 ps | +3.6 ps | +4.2 ps | +3.8 ps |
+| Hold at FF | +6.4 ps | +6.1 ps | +5.1 ps | +5.8 ps |
+| Insertion, skew at SS | 293.5 ps, 65.3 ps | 293.7 ps, 65.5 ps | 295.7 ps, 65.8 ps | 294.0 ps, 65.6 ps |
+| Insertion, skew at FF | 168.3 ps, 37.9 ps | 168.4 ps, 38.1 ps | 170.0 ps, 38.4 ps | 168.6 ps, 38.2 ps |
+| Wire, vias | 815,368 um, 1,286,184 | 815,354 um, 1,285,522 | 832,610 um, 1,292,160 | 832,596 um, 1,291,418 |
+| Instances without filler, changed | 108,519 | 108,519 | 442 changed, 0.38% | 442 changed, 0.38% |
+| ECO stage | 1 h 55 min | 36 min | 1 h 6 min | 40 min |
+
+## Releases
+
+The repository carries no tags, so a release is named by its commit.
+
+| Version | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | d5a344b | `sixth_pass` | First release: base and I/O ECO revisions signed off |
+| 1.1 | not yet released | | Timing ECO route without router marks; abstracts give `clk` and `ring_clk` as `USE CLOCK` |
+
+Release 1.0 is rebuilt from a clean clone checked out at d5a344b, with `build/` linked to an
+empty folder, by `make signoff` (about 5 h 23 min at the pinned 8 threads), with the tools
+listed below. Its later commits add the run's records and change no implementation source.
 
 ## Tools
 
@@ -86,10 +119,10 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus
 
 This runs the lock, design, bench, coverage and mutant checks of `signoff` on the RTL, the flow
 through global placement at full size, `signoff run --early` on the placed database, and
-the floorplan check with its own failing case. CI runs it through `.ci/run`. On a clean
-clone it passed 6 of 6 in 16 minutes 50 seconds with an empty HOME at commit e4e1a8f (at low
-priority, while a sign-off run shared the machine), and CI on commit d5a344b passed in 15
-minutes. Its longest path is synthesis and the
+the floorplan and abstract clock-pin checks with their own failing cases. CI runs it through
+`.ci/run`. On a clean clone of commit 4de1c8e it passed 7 of 7 in 20 minutes with an empty
+HOME, at low priority while a detailed route shared the machine, and CI on commit d5a344b passed
+in 15 minutes. Its longest path is synthesis and the
 global placement of the full design (4 and 12 minutes), and the other checks run beside them.
 
 Other targets:
@@ -103,7 +136,8 @@ Other targets:
 | `make -f flow.mk eco`, `make io-eco`, `make check-eco` | the timing ECO on the routed block (the base revision's last stage), the I/O ECO from it, and the count of the cells that the I/O ECO changed |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, and the four-state reset run, on the final netlist |
 | `make check-clock-tree`, `make check-layout` | insertion and skew at SS and FF, and the layout targets |
-| `make signoff` | every stage of both revisions from the sources to GDS, the views, `signoff run` of each, and the project's scripts; about five and a half hours, outside CI |
+| `make -f flow.mk route-marks` | the ECO router's marks by class, with the shapes of each short (`MARKS_VARIANT=io_eco MARKS_STEM=io_eco_route` for the I/O ECO) |
+| `make signoff` | every stage of both revisions from the sources to GDS, the views, `signoff run` of each, and the project's scripts, outside CI; 5 h 23 min for release 1.0, and about 4 h expected with the new ECO route |
 
 ## Layout of the repository
 
