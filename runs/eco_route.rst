@@ -96,8 +96,8 @@ The detailed router works in boxes of whole gcells, and each box takes in every 
 of its net reaches inside the box. A box that ends on the line at 100.890 um takes in the pin
 through the wire's end, but not its access point, and the router then stops with DRT-1231
 (``FlexDRWorker::initNet_term_helper``). Such a point is where an earlier route split an M2 wire
-at a box's edge. The block's own route met no such box with work in it, but the ECO's third
-iteration, whose boxes are offset from the first two, did.
+at a box's edge. No box with work in it ended on such a line in the block's own route, but one
+did in the ECO's iteration 2.
 
 ``flow/eco_pin_points.py`` lists every net whose wire has a point on one of its pins with a
 gcell line between that point and the pin's access point. The routed block has 1,935 such nets
@@ -120,7 +120,8 @@ Fix
   the ECO's globally routed database (``6_0_eco_grt.odb``), and a stop adds its net to the list
   for the next try, at most six tries (``ECO_ROUTE_TRIES``).
 - Before the first try, the nets of ``flow/eco_pin_points.py`` lose their wires too, so that no
-  box can take in a pin without its access point.
+  kept wire can bring a box a pin without its access point. A wire that the route itself makes
+  still can, and a stop then goes to the next try.
 - When the repair changes nothing, the ECO copies the routed block through and skips the route.
 - The I/O ECO uses the same route stage.
 
@@ -192,7 +193,7 @@ Nets rerouted (sign-off)       n/a                 n/a                 558      
 Standard-cell area             13,666 um2          13,666 um2          13,718 um2          13,718 um2
 =============================  ==================  ==================  ==================  ==================
 
-Setup in ``func`` is 0.6 ps lower on the base and hold 0.3 ps lower, from the 1,935 rerouted
+Setup in ``func`` is 0.6 ps lower on the base and hold 0.3 ps lower, with the 1,935 rerouted
 nets. Both stay above zero, and the ECO's margins are unchanged. The worst setup and hold paths of
 each mode are in ``runs/seventh_pass_paths.txt`` and ``runs/seventh_pass_io_eco_paths.txt``.
 
