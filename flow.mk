@@ -138,19 +138,29 @@ eco: sources
 	$(ORFS) do-6_report FLOW_VARIANT=$(ECO_VARIANT)
 	$(ORFS) do-gds FLOW_VARIANT=$(ECO_VARIANT)
 
-# Router marks of an ECO's route by class, with the shapes of each short
+# Router marks of an ECO's route by class, with the shapes of each short in the database and
+# the metal under it in the GDS
 MARKS_VARIANT ?= $(ECO_VARIANT)
 MARKS_STEM ?= 6_0_eco_route
 MARKS_BASE ?= $(FLOW_RESULTS)/6_final.odb
+# A Python with KLayout's module
+PYTHON_EXE ?= python3
+
+MARKS_REPORT = $(FLOW_WORK)/reports/asap7/umq/$(MARKS_VARIANT)/$(MARKS_STEM)_drc.rpt
+MARKS_SHAPES = $(FLOW_WORK)/reports/asap7/umq/$(MARKS_VARIANT)/$(MARKS_STEM)_shorts.json
 
 .PHONY: route-marks test-route-marks
 route-marks:
-	openroad -python -exit scripts/route_marks.py --shorts \
-		--report $(FLOW_WORK)/reports/asap7/umq/$(MARKS_VARIANT)/$(MARKS_STEM)_drc.rpt \
+	openroad -python -exit scripts/route_marks.py --shorts --report $(MARKS_REPORT) --json $(MARKS_SHAPES) \
 		--odb $(FLOW_WORK)/results/asap7/umq/$(MARKS_VARIANT)/6_1_fill.odb --base $(MARKS_BASE)
+	$(PYTHON_EXE) scripts/gds_marks.py --report $(MARKS_REPORT) --shapes $(MARKS_SHAPES) \
+		--gds $(FLOW_WORK)/results/asap7/umq/$(MARKS_VARIANT)/6_final.gds
 
-# The count must stop on a report line that it cannot read.
+# Both must stop on a report line that they cannot read.
 test-route-marks:
 	! openroad -python -exit scripts/route_marks.py --report tests/cases/route_marks/unknown_source.rpt \
 		--odb $(FLOW_RESULTS)/6_final.odb > $(FLOW_WORK)/route_marks_case.log 2>&1
 	grep -q "^FAIL  the marks could not be read: .*unread source" $(FLOW_WORK)/route_marks_case.log
+	! $(PYTHON_EXE) scripts/gds_marks.py --report tests/cases/route_marks/box_without_corner.rpt \
+		--gds $(ECO_RESULTS)/6_final.gds > $(FLOW_WORK)/gds_marks_case.log 2>&1
+	grep -q "^FAIL  the GDS could not be read against the marks: .*unread line" $(FLOW_WORK)/gds_marks_case.log

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import re
 import sys
 
@@ -135,6 +136,7 @@ def main():
     parser.add_argument("--odb", required=True, help="the database that the router wrote")
     parser.add_argument("--base", help="database before the ECO, to mark its new nets")
     parser.add_argument("--shorts", action="store_true", help="list every short with its shapes")
+    parser.add_argument("--json", help="write the shorts' shapes here, in um, for scripts/gds_marks.py")
     args = parser.parse_args()
 
     marks = read_report(args.report)
@@ -180,6 +182,12 @@ def main():
         if len(shapes) == 2:
             area = sum(overlap(first, second) for _, first in shapes[0] for _, second in shapes[1])
             print(f"    overlap of the two nets' shapes: {area / dbu / dbu:.6f} um2")
+        mark["shapes"] = [[net.getName(), [[kind, rect.xMin() / dbu, rect.yMin() / dbu, rect.xMax() / dbu,
+                                            rect.yMax() / dbu] for kind, rect in found]]
+                          for net, found in zip(nets, shapes)]
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump([mark for mark in marks if "shapes" in mark], handle, indent=1)
     return 0
 
 
