@@ -3,40 +3,15 @@
 
 import argparse
 import json
-import re
 import sys
 
 import klayout.db as db
 
+from drc_report import read_report
+
 # ASAP7 drawing layers of the routing metals
 LAYERS = {"M1": (19, 0), "M2": (20, 0), "M3": (30, 0), "M4": (40, 0), "M5": (50, 0),
           "M6": (60, 0), "M7": (70, 0)}
-
-HEADER = re.compile(r"^\s*violation type:\s*(.+?)\s*$")
-SOURCES = re.compile(r"^\s*srcs:\s*(.*?)\s*$")
-BOX = re.compile(r"^\s*bbox = \(\s*([-\d.e]+),\s*([-\d.e]+)\s*\) - \(\s*([-\d.e]+),\s*([-\d.e]+)\s*\) on Layer (\S+)\s*$")
-
-
-def read_shorts(path):
-    shorts = []
-    mark = None
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            header, sources, box = HEADER.match(line), SOURCES.match(line), BOX.match(line)
-            if header:
-                mark = {"type": header.group(1)}
-            elif sources and mark is not None:
-                mark["sources"] = sources.group(1)
-            elif box and mark is not None:
-                mark["box"] = tuple(float(value) for value in box.group(1, 2, 3, 4))
-                mark["layer"] = box.group(5)
-                if "Short" in mark["type"]:
-                    shorts.append(mark)
-                mark = None
-            elif line.strip():
-                raise ValueError(f"{path}:{number}: unread line '{line.rstrip()}'")
-    return shorts
-
 
 def main():
     parser = argparse.ArgumentParser()
@@ -46,7 +21,7 @@ def main():
     parser.add_argument("--shapes", help="the shorts' shapes by net, from scripts/route_marks.py --json")
     args = parser.parse_args()
 
-    shorts = read_shorts(args.report)
+    shorts = [mark for mark in read_report(args.report) if "Short" in mark["type"]]
     shapes = {}
     if args.shapes:
         with open(args.shapes) as handle:
@@ -71,7 +46,7 @@ def main():
         pieces = [polygon for polygon in metal.each() if polygon.touches(window)]
         print(f"{mark['type']} on {mark['layer']} at ({x1:.3f}, {y1:.3f}) - ({x2:.3f}, {y2:.3f}): "
               f"{len(pieces)} merged pieces of metal cross the window, "
-              f"{inside.area() * layout.dbu * layout.dbu:.6f} um2 of metal inside the mark; {mark['sources']}")
+              f"{inside.area() * layout.dbu * layout.dbu:.6f} um2 of metal inside the mark; " + " ".join(f"{kind}:{name}" for kind, name in mark["sources"]))
 
         # One merged piece that holds metal of both nets is a short in the GDS.
         nets = shapes.get((tuple(round(value, 4) for value in mark["box"]), mark["layer"]))
