@@ -136,7 +136,7 @@ Other targets:
 | `make -f flow.mk eco`, `make io-eco`, `make check-eco` | the timing ECO on the routed block (the base revision's last stage), the I/O ECO from it, and the count of the cells that the I/O ECO changed |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, and the four-state reset run, on the final netlist |
 | `make check-clock-tree`, `make check-layout` | insertion and skew at SS and FF, and the layout targets |
-| `make -f flow.mk route-marks` | the ECO router's marks by class, with the shapes of each short (`MARKS_VARIANT=io_eco MARKS_STEM=io_eco_route` for the I/O ECO) |
+| `make -f flow.mk route-marks` | the ECO router's marks by class, with the shapes of each short in the database and the metal under it in the GDS (`MARKS_VARIANT=io_eco MARKS_STEM=io_eco_route` for the I/O ECO) |
 | `make signoff` | every stage of both revisions from the sources to GDS, the views, `signoff run` of each, and the project's scripts, outside CI; 5 h 23 min for release 1.0, and about 4 h expected with the new ECO route |
 
 ## Layout of the repository
