@@ -232,7 +232,10 @@ What was not run
   because it read the pin from the error's own text, which carries only ``DRT-1231``. The stage
   now reads the router's log, as the release 1.0 stage did. No run since has stopped, so the
   second-try path has not run.
-- The release 1.0 stage is being run again on ``seventh_pass``'s base (run
-  ``eco_release_1_0``), to class each of its marks against the database and find what each
-  short is. It had not finished when this record was written, so the table of release 1.0's
+- The release 1.0 stage was run again on ``seventh_pass``'s base (run ``eco_release_1_0``),
+  to class each of its marks against the database and the GDS with
+  ``make -f flow.mk route-marks``. It repeated rounds 1 to 3 and the start of round 4 to the
+  mark (335 and 49, 383 and 97, 431 and 149, then 484, with DRT-1231 on the same three pins),
+  and was stopped in round 4's second iteration to free the machine. The 148 marks
+  were therefore not classed against the database or the GDS, and the table of release 1.0's
   marks above is the rebuild's count, without the shapes behind each short.

@@ -33,6 +33,7 @@ seventh_pass           detailed route     -1.8      -0.003    +3.9     0        
 eco_session (7th)      detailed route     n/a       n/a       n/a      n/a       stopped  n/a         eco_route.rst
 timing_eco (7th)       sign-off, partial  +3.6      0         +6.1     n/a       0        13,666      eco_route.rst
 io_eco (7th)           sign-off, partial  +3.8      0         +5.8     n/a       0        13,718      eco_route.rst
+eco_release_1_0 (7th)  detailed route     n/a       n/a       n/a      n/a       stopped  n/a         eco_route.rst
 =====================  =================  ========  ========  =======  ========  =======  ==========  ======================
 
 ``frozen_placement`` is the placement on the frozen outline (50.0% utilization).
@@ -67,4 +68,6 @@ repeated ``sixth_pass``. ``eco_session`` is its timing ECO routed in one new ses
 the rerouted net list; it stopped with DRT-1231 in the third iteration, as the first round of
 release 1.0 had. ``timing_eco (7th)`` and ``io_eco (7th)`` are both ECOs with the new route,
 judged by sign-off's slack, clocks, electrical, parasitics, corners, placement and routing
-checks only; their DRC column is the ECO router's own count.
+checks only; their DRC column is the ECO router's own count. ``eco_release_1_0`` is the release
+1.0 ECO stage run again on the same base; it repeated that stage's first three rounds and was
+stopped in the fourth.

@@ -43,6 +43,9 @@ What is open:
 - Release 1.1 is not yet released. The run that releases it, one `make signoff` of the release
   commit from a clean clone, has not been made, so `seventh_pass` has no full sign-off run and
   runs/signoff.csv still holds `sixth_pass`.
+- Release 1.0's 148 marks are classed by the router's own count only. The run of the release
+  1.0 stage that was to class each against the database and the GDS was stopped before its
+  end (runs/eco_route.rst).
 - The RTL comparison is not a full proof: 29 of 38,604 compare points rest on 20,000 random
   cycles, and it holds `scan_en` at 0.
 
