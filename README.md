@@ -31,7 +31,7 @@ that commit with an empty build folder.
 Release 1.1 removes those marks. The timing ECO's route now runs a new session a try and
 reroutes first the nets that could stop the router (runs/eco_route.rst). Run `seventh_pass`
 built the base from the release 1.0 flow and then took both ECOs through the new route, at
-commit 4de1c8e with the same scripts as this commit:
+commit 4de1c8e, whose implementation scripts are those of this commit:
 
 - Timing ECO: 0 router marks in one try, no DRT-1231 stop, 36 min instead of 1 h 55 min.
 - I/O ECO from that base: 0 router marks in one try, changed share 0.38% (`make check-eco`).
