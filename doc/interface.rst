@@ -149,7 +149,8 @@ Results of different requests may leave in any order, because a request that sca
 rows finishes after a later one that hits at once. The result for a request is fixed by the
 rules above whatever the order of results, so a testbench matches results by ``res_id``.
 Requests in flight should carry distinct identifiers for that reason, but the design does
-not check this.
+not check this. A request is in flight from the edge at which it is accepted to the edge at
+which its result is taken.
 
 Throughput and latency
 ----------------------
@@ -165,7 +166,9 @@ reads, the sustained rates are one append and eight scanned entries per cycle, w
 Without contention, a request whose match lies in the first row it reads is presented on the
 result port at most 10 cycles after the edge at which it was accepted. Each further row
 adds one cycle. A request is accepted at edge *t* and its result leaves at edge *t + L*,
-where *L* is the latency. The design gives *L* = 8 for a first-row hit.
+where *L* is the latency. The design gives *L* = 8 for a first-row hit. Without contention a
+miss leaves at *L* = 8 plus one cycle for each row after the first that it reads, and a
+request of an empty, invalid or disabled ring misses at *L* = 8.
 
 The result port holds a result until it is taken. While ``res_ready`` is low the queue
 stops taking up new requests once its result credits are used, ``req_ready`` falls when the
@@ -194,7 +197,11 @@ Configuration and counters are reached over a daisy-chained register ring in the
 ``ring_clk`` domain. The ring carries frames of four 16-bit flits, one flit per cycle with
 ``ring_in_valid`` high on four consecutive cycles. There is no back-pressure. The ring
 master must keep at most one access outstanding on the ring, that is, it sends a request only
-after the response to the previous one has come back.
+after the response to the previous one has come back. At the rated clocks, a response's flit 0
+leaves 10 ``ring_clk`` cycles after the edge at which this node samples the request's flit 0,
+counted to the edge that launches it, so the next node samples it at the eleventh. A forwarded
+frame takes 2 cycles counted the same way. ``ring_clk`` may be stopped between register
+accesses while ``clk`` runs, and the queue does not depend on it.
 
 .. list-table:: Frame format
    :header-rows: 1
@@ -224,6 +231,8 @@ after the response to the previous one has come back.
    * - 3
      - [15:0]
      - Data bits 15 to 0
+
+The data flits of a read request are ignored.
 
 A request frame with a hop count of zero is addressed to this node. The node takes it off the
 ring, performs the access and later sends a response frame of the matching kind, with hop
@@ -265,7 +274,8 @@ Registers are 32 bits wide. Addresses are word addresses. *r* is a ring number b
      - RW
      - [6:0] squeeze threshold, reset value 32. The squeeze runs on a ring with holes while
        the number of free segments is below this value, and always while an arrival waits
-       for a segment or a ring is being flushed.
+       for a segment or a ring is being flushed. A pass that has started runs to the end of
+       its ring's region, so the free segments can rise above the threshold.
    * - 0x0002
      - ``STATUS``
      - RO
@@ -273,7 +283,8 @@ Registers are 32 bits wide. Addresses are word addresses. *r* is a ring number b
    * - 0x0003
      - ``DROPPED``
      - RW
-     - Arrivals dropped for an invalid or disabled ring. A write clears it.
+     - Arrivals dropped at acceptance for an invalid or disabled ring. Messages removed by a
+       flush are not counted. A write clears it.
    * - 0x0004
      - ``INVALID``
      - RW
@@ -300,8 +311,9 @@ Registers are 32 bits wide. Addresses are word addresses. *r* is a ring number b
      - RO
      - [10:0] messages held by ring *r*
 
-Counters are 32 bits and wrap. An event in the same cycle as the write that clears a counter
-may or may not be counted.
+Bits that the table does not list read 0, and writes to them are ignored. Counters are 32
+bits and wrap. An event in the same cycle as the write that clears a counter may or may not
+be counted.
 
 Writing 0 to the enable bit of an enabled ring disables it and starts a flush: every message
 of the ring is dropped, its handle slots and segments are freed, and bit 1 reads 1 until this
@@ -332,12 +344,12 @@ after edge 8. An access that is in flight when the ``clk`` reset starts is eithe
 the reset or answered with an error, and is never performed after the reset.
 
 A ``ring_clk`` reset alone drops the frame being received or sent and leaves the queue
-untouched. ``ring_out_valid`` is low from the third rising edge of ``ring_clk`` after
-``ring_rst_n`` falls. When ``ring_rst_n`` rises, let edge 1 be the first rising edge of
-``ring_clk`` at which it is high. Frames whose first flit arrives at edge 4 or later, after at
-least one cycle with ``ring_in_valid`` low, are handled normally, and earlier ones are
-dropped. An access that the ``clk`` side was performing when the ``ring_clk`` reset started is
-completed there but gets no response.
+untouched. ``ring_out_valid`` falls at the third rising edge of ``ring_clk`` after
+``ring_rst_n`` falls, so it is low as sampled from the fourth. When ``ring_rst_n`` rises, let
+edge 1 be the first rising edge of ``ring_clk`` at which it is high. Frames whose first flit
+arrives at edge 4 or later and follows a cycle, at edge 3 or later, with ``ring_in_valid`` low
+are handled normally, and earlier ones are dropped. An access that the ``clk`` side was
+performing when the ``ring_clk`` reset started is completed there but gets no response.
 
 Scan
 ----

@@ -618,10 +618,9 @@ Register ring and counters
 The ring node registers flits at the pins and tracks them four to a frame. A request frame
 with hop count 0 is collected and handed to the bridge as an access. Every other frame goes
 through a four-flit buffer to the output, with the hop count of a request decreased by one,
-and the response is sent when that buffer is empty. A register read or write takes 10
-``ring_clk`` cycles from its flit 0 in to response flit 0 out, and a forwarded frame takes 2
-cycles. On the ``clk`` side, ``umq_csr`` decodes an access in the cycle after
-``access_valid`` and raises ``access_done`` two cycles after it.
+and the response is sent when that buffer is empty. The interface page gives the latency of
+an access and of a forwarded frame. On the ``clk`` side, ``umq_csr`` decodes an access in the
+cycle after ``access_valid`` and raises ``access_done`` two cycles after it.
 
 .. list-table::
    :header-rows: 1
