@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/umq/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/umq/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/umq/base
 
 # DFFHQx4 and DFFLQx4 have no scan twin. The platform sets DONT_USE_CELLS after the design's
 # config, so the list is given on the command line.
@@ -53,9 +54,15 @@ grt: sources
 # checkouts share.
 ROUTE_LOCK ?= $(CURDIR)/build/drt.lock
 
+# Every detailed route fails its target when the router's report holds a mark
+# (scripts/route_gate.py). The block's route fails after ORFS has written its database, so a
+# rerun of this target fails again on the same report until the route is redone.
+ROUTE_GATE = python3 $(CURDIR)/scripts/route_gate.py
+
 route: sources
 	mkdir -p $(dir $(ROUTE_LOCK))
 	flock $(ROUTE_LOCK) $(ORFS) route
+	$(ROUTE_GATE) --report $(FLOW_REPORTS)/5_route_drc.rpt --log $(FLOW_LOGS)/5_2_route.log
 
 final: sources
 	$(ORFS) finish
@@ -103,7 +110,8 @@ early: $(MACRO_VIEW)
 # $(1) is the variant's flow command, $(2) its results folder, $(3) the globally routed database
 # there and $(4) the stem of the route's logs and reports. The nets that flow/eco_pin_points.py
 # lists lose their wires first. A try that stops with DRT-1231 adds one net to the list, and the
-# next try starts again from $(3).
+# next try starts again from $(3). The first try that finishes is the last one. If its report
+# holds a mark, the route fails and its 6_1_fill.odb is removed.
 ECO_ROUTE_TRIES := 6
 
 define eco_route
@@ -112,8 +120,13 @@ define eco_route
 		> $(2)/$(4)_pin_points.log 2>&1 && tail -n 1 $(2)/$(4)_pin_points.log && \
 	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 		stops=$$(cat $(2)/$(4)_strip.txt 2>/dev/null | wc -l); \
-		flock $(ROUTE_LOCK) $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(4)_$$try \
-			UMQ_ROUTE_ODB=$(3) UMQ_ROUTE_STEM=$(4) && exit 0; \
+		if flock $(ROUTE_LOCK) $(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(4)_$$try \
+				UMQ_ROUTE_ODB=$(3) UMQ_ROUTE_STEM=$(4); then \
+			$(ROUTE_GATE) --report $(patsubst $(FLOW_WORK)/results/%,$(FLOW_WORK)/reports/%,$(2))/$(4)_drc.rpt \
+				--log $(patsubst $(FLOW_WORK)/results/%,$(FLOW_WORK)/logs/%,$(2))/$(4)_$$try.log && exit 0; \
+			rm -f $(2)/6_1_fill.odb; \
+			exit 1; \
+		fi; \
 		[ "$$(cat $(2)/$(4)_strip.txt 2>/dev/null | wc -l)" -gt "$$stops" ] || exit 1; \
 	done; \
 	echo "ECO route: no try of $(ECO_ROUTE_TRIES) finished"; \
@@ -164,3 +177,33 @@ test-route-marks:
 	! $(PYTHON_EXE) scripts/gds_marks.py --report tests/cases/route_marks/box_without_corner.rpt \
 		--gds $(ECO_RESULTS)/6_final.gds > $(FLOW_WORK)/gds_marks_case.log 2>&1
 	grep -q "^FAIL  the GDS could not be read against the marks: .*unread line" $(FLOW_WORK)/gds_marks_case.log
+
+# The gate must pass an empty report whose log counts no violations, and stop on marks, on a
+# line that it cannot read, on a missing report and on an empty report whose log counts marks.
+GATE_CASES := tests/cases/route_marks
+GATE_WORK := $(FLOW_WORK)/route_gate
+
+.PHONY: test-route-gate
+test-route-gate:
+	mkdir -p $(GATE_WORK)
+	rm -f $(GATE_WORK)/*
+	$(ROUTE_GATE) --report $(GATE_CASES)/clean.rpt --log $(GATE_CASES)/clean_log.txt > $(GATE_WORK)/clean.txt
+	grep -q "^PASS  no router marks" $(GATE_WORK)/clean.txt
+
+	! $(ROUTE_GATE) --report $(GATE_CASES)/three_marks.rpt --log $(GATE_CASES)/three_marks_log.txt \
+		> $(GATE_WORK)/three_marks.txt
+	grep -q "^FAIL  3 router marks" $(GATE_WORK)/three_marks.txt
+	grep -Eq "^ +2  Short +M2$$" $(GATE_WORK)/three_marks.txt
+	grep -Eq "^ +1  Metal Spacing +M3$$" $(GATE_WORK)/three_marks.txt
+
+	! $(ROUTE_GATE) --report $(GATE_CASES)/cut_off.rpt --log $(GATE_CASES)/three_marks_log.txt \
+		> $(GATE_WORK)/cut_off.txt
+	grep -q "^FAIL  the route could not be judged: .*unread line" $(GATE_WORK)/cut_off.txt
+
+	! $(ROUTE_GATE) --report $(GATE_WORK)/missing.rpt --log $(GATE_CASES)/clean_log.txt > $(GATE_WORK)/missing.txt
+	grep -q "^FAIL  the route could not be judged: .*No such file" $(GATE_WORK)/missing.txt
+
+	! $(ROUTE_GATE) --report $(GATE_CASES)/clean.rpt --log $(GATE_CASES)/three_marks_log.txt \
+		> $(GATE_WORK)/stale.txt
+	grep -q "^FAIL  the route could not be judged: .* holds 0 marks, and the router's last count .* is 3" \
+		$(GATE_WORK)/stale.txt

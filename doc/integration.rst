@@ -303,6 +303,14 @@ the flow variant ``io_eco``, and writes a final database, SPEF and GDS of that v
 judged by ``signoff run signoff/umq_eco.toml``, and ``make check-eco`` counts the changed cells
 against the base.
 
+Each of the three detailed routes (the block's own ``route`` stage, the timing ECO's and the
+I/O ECO's) fails its make target when the router's report holds any violation. Right after
+the route, ``scripts/route_gate.py`` prints the marks by type and layer, and it also fails when
+the report is missing or holds a line that it cannot read, or when the router's last
+``Number of violations`` in the route's log does not match the report. A clean route leaves an
+empty report. A failed ECO route leaves no ``6_1_fill.odb``, and a failed block route keeps
+its database, so a rerun of ``make -f flow.mk route`` fails again until the route is redone.
+
 ``make signoff`` does all of this in one go from the sources: the base's stages, its timing
 ECO and the I/O ECO, each detailed route alone under the routing lock, then, side by side for
 the two revisions, the views, the ``signoff run`` of each configuration with ``--record``, and

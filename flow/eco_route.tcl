@@ -10,7 +10,8 @@
 # route's wires and keeps its violations, so each try is a new session from the ECO's globally
 # routed database (UMQ_ROUTE_ODB). The listed nets lose their wires first: those of
 # flow/eco_pin_points.py and those named by earlier stops. A stop adds its net to the list for
-# the next try.
+# the next try. Make then reads the router's report of the finished try (scripts/route_gate.py)
+# and removes 6_1_fill.odb if the report holds any mark.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(RESULTS_DIR)/$::env(UMQ_ROUTE_ODB)
@@ -38,9 +39,12 @@ foreach name $stripped {
 }
 utl::info FLW 986 "Listed nets without wires: [llength $stripped]"
 
-# The error carries only its number, so the pin is read from the router's log.
+# The router writes its report only when it finishes, so an earlier try's report is removed
+# first. The error carries only its number, so the pin is read from the router's log.
+set report $::env(REPORTS_DIR)/${stem}_drc.rpt
+file delete $report
 utl::teeStringBegin
-set failed [catch {log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1} message]
+set failed [catch {log_cmd detailed_route -output_drc $report -verbose 1} message]
 set route_log [utl::teeStringEnd]
 if {$failed} {
     if {![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {

@@ -41,6 +41,7 @@ make macro-views > build/check/macro-views.log 2>&1 || { cat build/check/macro-v
 background function make function JOBS=7
 background test-check-floorplan make -f flow.mk test-check-floorplan
 background test-check-lef-clocks make test-check-lef-clocks
+background test-route-gate make -f flow.mk test-route-gate
 
 step synth make -f flow.mk synth
 step global-place make -f flow.mk global-place

@@ -122,11 +122,11 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus
 
 This runs the lock, design, bench, coverage and mutant checks of `signoff` on the RTL, the flow
 through global placement at full size, `signoff run --early` on the placed database, and
-the floorplan and abstract clock-pin checks with their own failing cases. CI runs it through
-`.ci/run`. On a clean clone of commit 4de1c8e it passed 7 of 7 in 20 minutes with an empty
-HOME, at low priority while a detailed route shared the machine, and CI on commit d5a344b passed
-in 15 minutes. Its longest path is synthesis and the
-global placement of the full design (4 and 12 minutes), and the other checks run beside them.
+the floorplan, abstract clock-pin and route gate checks with their own failing cases. CI runs
+it through `.ci/run`. On a clean clone of commit 4de1c8e it passed 7 of 7 in 20 minutes with
+an empty HOME, at low priority while a detailed route shared the machine, and CI on commit
+d5a344b passed in 15 minutes. Its longest path is synthesis and the global placement of the
+full design (4 and 12 minutes), and the other checks run beside them.
 
 Other targets:
 
@@ -139,6 +139,7 @@ Other targets:
 | `make -f flow.mk eco`, `make io-eco`, `make check-eco` | the timing ECO on the routed block (the base revision's last stage), the I/O ECO from it, and the count of the cells that the I/O ECO changed |
 | `make scan-sim`, `make reset-sim` | scan shift through every chain, and the four-state reset run, on the final netlist |
 | `make check-clock-tree`, `make check-layout` | insertion and skew at SS and FF, and the layout targets |
+| `make -f flow.mk test-route-gate` | the cases of the gate that fails each detailed route on any router mark (`scripts/route_gate.py`), in `make check` |
 | `make -f flow.mk route-marks` | the ECO router's marks by class, with the shapes of each short in the database and the metal under it in the GDS (`MARKS_VARIANT=io_eco MARKS_STEM=io_eco_route` for the I/O ECO) |
 | `make signoff` | every stage of both revisions from the sources to GDS, the views, `signoff run` of each, and the project's scripts, outside CI; 5 h 23 min for release 1.0, and about 4 h expected with the new ECO route |
 
