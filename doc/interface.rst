@@ -320,10 +320,10 @@ at least four edges of its clock.
 A ``clk`` reset alone empties every ring, frees every segment and slot, clears every counter,
 restores ``CONFIG`` and ``RING_CTRL`` to their reset values, and drops every result not yet
 taken. ``arr_ready``, ``req_ready`` and ``res_valid`` are low from the third rising edge of
-``clk`` after ``rst_n`` falls. Transfers accepted before that are discarded by the reset. When
-``rst_n`` rises, let edge 1 be the first rising edge of ``clk`` at which it is high.
-``arr_ready`` and ``req_ready`` rise after edge 8, so the first transfer can be accepted at
-edge 9.
+``clk`` after ``rst_n`` falls, as sampled at that edge, and transfers accepted at edges 1 and 2
+are discarded by the reset. When ``rst_n`` rises, let edge 1 be the first rising edge of
+``clk`` at which it is high. ``arr_ready`` and ``req_ready`` rise after edge 8, so the first
+transfer can be accepted at edge 9.
 
 During a ``clk`` reset the ring node keeps forwarding frames and answers every access to
 this node with an error. After the reset it starts performing accesses again once the

@@ -150,6 +150,7 @@ module umq
   logic [1:0][SLOT_BITS-1:0]     slot_free;
 
   // Scan
+  logic                     request_ready;
   logic [RINGS-1:0]         request_select;
   logic [3:0]               request_tail_offset;
   logic [SEQUENCE_BITS-1:0] request_next_sequence;
@@ -477,13 +478,17 @@ module umq
     .squeeze_bits       (squeeze_valid_bits)
   );
 
+  // The request queue clears one edge after the synchronized reset rises, so req_ready is
+  // masked with the reset to avoid taking a request that the reset then drops.
+  assign req_ready = request_ready && !reset;
+
   umq_scan scan (
     .clk                   (clk),
     .reset                 (reset),
     .scan_en               (scan_en),
     .started               (started),
     .req_valid             (req_valid),
-    .req_ready             (req_ready),
+    .req_ready             (request_ready),
     .req_ring              (req_ring),
     .req_source            (req_source),
     .req_any_source        (req_any_source),

@@ -183,6 +183,7 @@ module umq_append
 
   // Ready and reserve. The arrival accepted at this edge is counted as if it took a
   // segment and a slot, because its ring is known only in A1.
+  logic ready;
   logic segment_room;
   logic slot_room;
   logic segment_short;
@@ -192,14 +193,18 @@ module umq_append
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      arr_ready <= 1'b0;
+      ready <= 1'b0;
       segment_short <= 1'b0;
       arrival_waiting <= 1'b0;
     end else begin
-      arr_ready <= started && segment_room && slot_room;
+      ready <= started && segment_room && slot_room;
       segment_short <= !segment_room;
       arrival_waiting <= arr_valid && !arr_ready && segment_short;
     end
   end
+
+  // The ready flop clears only at the edge after the synchronized reset rises, and an arrival
+  // taken at that edge would be lost in A0. The reset therefore masks the port at once.
+  assign arr_ready = ready && !reset;
 
 endmodule

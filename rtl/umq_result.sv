@@ -93,6 +93,7 @@ module umq_result
 
   // Result queue behind the port register
   result_t                 queue [DEPTH];
+  logic                    port_valid;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   queue_count;
@@ -102,7 +103,7 @@ module umq_result
   logic                    enqueue;
 
   assign credit_return = res_valid && res_ready;
-  assign port_free = !res_valid || res_ready;
+  assign port_free = !port_valid || res_ready;
   assign from_queue = port_free && queue_count != '0;
   assign bypass = port_free && queue_count == '0 && pick_valid;
   assign enqueue = pick_valid && !bypass;
@@ -154,10 +155,10 @@ module umq_result
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      res_valid <= 1'b0;
+      port_valid <= 1'b0;
       port <= '0;
     end else if (port_free) begin
-      res_valid <= from_queue || bypass;
+      port_valid <= from_queue || bypass;
       if (from_queue) begin
         port <= queue[read_pointer];
       end else if (bypass) begin
@@ -166,6 +167,9 @@ module umq_result
     end
   end
 
+  // The port register clears only at the edge after the synchronized reset rises, so
+  // res_valid is masked with the reset to keep a result from leaving while we are in reset.
+  assign res_valid = port_valid && !reset;
   assign res_id = port.id;
   assign res_hit = port.hit;
   assign res_flags = port.flags;
