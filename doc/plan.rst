@@ -371,7 +371,7 @@ urgent pass ends without freeing a segment, its ring rests for 64 cycles, in whi
 neither held nor chosen while a request of it is at the queue head. Otherwise its requests
 would pass one at a time while no segment comes back.
 
-A pass ends at its region end, when it yields, or when a flush of its ring starts. It waits
+A pass ends at its region end, when it yields, or when a flush of any ring can start. It waits
 until its rows in flight have been written and its buffers have drained, writes the resume
 point and releases the ring. A pass that moved nothing and did not resume sets ``scan`` to
 where it stopped, so later requests skip those holes.
@@ -380,13 +380,19 @@ Flush
 ~~~~~
 
 Disabling a ring flushes it, and ``flush_busy`` rises the cycle after the enable falls. The
-flush starts once no request of the ring accepted while it was enabled is queued or in flight,
-and no arrival of the ring is between its port register and the bank write. It walks the ring
-from ``head`` a row at a time, with the read slot every fourth cycle. The slots of the valid
-entries of each row are freed one per cycle, and the next row waits until they have all been
-freed. The valid bits are cleared, each segment is returned after its second row, and at the
-end the record is reset except ``next_sequence``. The tail segment is included here, because
-no arrival of a disabled ring reaches A1.
+flush can start once no request of the ring accepted while it was enabled is queued or in
+flight, and no arrival of the ring is between its port register and the bank write. It walks
+the ring from ``head`` a row at a time, with the read slot every fourth cycle. The slots of
+the valid entries of each row are freed one per cycle, and the next row waits until they have
+all been freed. The valid bits are cleared, each segment is returned after its second row,
+and at the end the record is reset except ``next_sequence``. The tail segment is included
+here, because no arrival of a disabled ring reaches A1.
+
+A flush is started only while the squeeze is idle. A pass on another ring therefore stops at
+its next row one cycle after a flush can start, drains and releases its ring, and a pass still
+waiting to start gives up. A normal pass gets no read slot ahead of the scan, and without this
+rule a pass that the scans keep off the read port would hold the flush off for as long as
+they keep every slot busy.
 
 Example
 ~~~~~~~

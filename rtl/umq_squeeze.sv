@@ -190,6 +190,19 @@ module umq_squeeze
 
   assign squeeze_wanted = (free_segments < squeeze_threshold) || arrival_waiting;
 
+  // A pass gives way to a flush that can start, which is chosen only from IDLE. Otherwise a
+  // pass that the scans keep from the read port would hold off the flush for good. The flag
+  // is a flop to keep the flush checks off the read request path.
+  logic flush_waiting;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_waiting <= 1'b0;
+    end else begin
+      flush_waiting <= flush_ready != '0;
+    end
+  end
+
   // The record of the ring and its oldest waiting bound are copied in WAIT, and a pass
   // starts from a copy taken with no request of the ring issued.
   logic [SEQUENCE_BITS-1:0] snap_next_sequence;
@@ -317,7 +330,7 @@ module umq_squeeze
   // freed a segment or the arrival goes in. Otherwise a steady stream of requests to the ring
   // would keep the squeeze out for good.
   assign hold = urgent && arrival_waiting && !freed && !(resting && rest_ring == owner_ring);
-  assign stop = (owner_yield && !hold) || flush_busy[owner_ring]
+  assign stop = (owner_yield && !hold) || flush_busy[owner_ring] || flush_waiting
                 || !position_before(source_position, end_position);
 
   // Flush rows wait until the slots of the previous one have all been freed
@@ -462,7 +475,7 @@ module umq_squeeze
         end
       end
       WAIT: begin
-        if (flush_busy[owner_ring] || (!hold && (owner_yield || owner_slots))) begin
+        if (flush_busy[owner_ring] || flush_waiting || (!hold && (owner_yield || owner_slots))) begin
           state_next = IDLE;
         end else if (!owner_slots && region_checked) begin
           state_next = region_empty ? IDLE : RUN;
