@@ -184,8 +184,10 @@ accepted after it always sees it.
 
 Since a ring holds its messages in whole segments, a ring with many holes can hold segments
 that few messages use. The squeeze compacts such rings in the background and returns the
-emptied segments. While an arrival waits for a segment, the squeeze gets at least every
-fourth read slot, so arrivals resume even while requests keep coming.
+emptied segments. An emptied ring keeps none of its segments. Its last segment is returned
+once no transfer of the ring is under way, and the others when the squeeze runs (see
+``CONFIG``). While an arrival waits for a segment, the squeeze gets at least every fourth read
+slot, so arrivals resume even while requests keep coming.
 
 Register ring
 -------------

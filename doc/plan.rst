@@ -319,15 +319,35 @@ Squeeze
 ~~~~~~~
 
 The squeeze works on one ring at a time. It is wanted while the number of free segments is
-below the squeeze threshold, and always while an arrival waits for a segment. A ring is a
-candidate when
+below the squeeze threshold, and always while an arrival waits for a segment. A ring with at
+least two segments is a candidate when
 
-   ``segments`` x 16 - ``count`` - offset of ``scan`` - unused places of the tail segment >= 16
+   {``next_sequence``, 0} - ``scan`` - ``count`` >= 32
 
-that is, when it holds at least a segment's worth of holes after ``scan``. The holes may lie
-in the tail segment, where a pass frees nothing. A ring whose request is at the queue head is
+or when it holds no message and ``scan`` lies ahead of its tail segment. The left side counts
+the places from ``scan`` to the end of the tail segment that hold no message. The record does
+not say how many messages sit in the tail segment, and the rule takes them all to lie ahead of
+it. A candidate then has at least a segment's worth of holes between ``scan`` and the tail
+segment, and a full pass on it returns at least one segment. Holes in the tail segment never
+make a ring a candidate, nor do the places of consumed segments that have not yet retired,
+because a pass could free nothing for them and would only hold up the ring's requests and its
+retirement. An emptied ring needs the second case. No request comes to move its ``scan`` on,
+and without a pass its head would never retire. A ring whose request is at the queue head is
 not chosen, except while an arrival waits. Candidates are taken in turn from the ring after
 the last one worked on, and a flush goes first.
+
+For example, a ring receives 17 messages, which fill its head segment and place one in a
+second segment. The newest nine are taken newest first and then the oldest eight in order.
+Only the hits of the oldest eight fall in the row at ``scan``, and each row at ``scan`` that
+empties moves it one row, so ``scan`` stops at offset 8 of the head segment with only holes
+after it. The left side gives 32 - 8 - 0 = 24, but the ring is empty and is a candidate. Its
+pass finds no valid entry, moves ``scan`` to the tail segment, the head retires and the last
+segment is released.
+
+Once its head has retired, a ring that is not a candidate leaves at most 46 places of its
+segments unused. Up to 15 lie ahead of ``scan`` in the head segment, and up to 31 lie between
+``scan`` and the end of the tail segment without holding a message. A ring therefore holds at
+most two segments more than its messages need.
 
 A pass begins by taking ownership of its ring, which keeps requests of that ring at the queue
 head from being admitted. A normal pass gives up at once if a request of the ring is admitted
@@ -366,10 +386,10 @@ that starts while an arrival waits for a segment (an urgent pass) holds that req
 until the pass has freed a segment or the arrival has gone in, and from then on yields like a
 normal pass. While an arrival waits, a pass also gets the read slot every fourth cycle,
 whether it started before the wait or because of it, and apart from that the squeeze takes
-only read slots that the scan leaves free. If an
-urgent pass ends without freeing a segment, its ring rests for 64 cycles, in which it is
-neither held nor chosen while a request of it is at the queue head. Otherwise its requests
-would pass one at a time while no segment comes back.
+only read slots that the scan leaves free. If an urgent pass ends without freeing a segment,
+its ring rests for 64 cycles, in which it is neither held nor chosen while a request of it is
+at the queue head. Otherwise its requests would pass one at a time while no segment comes
+back.
 
 A pass ends at its region end, when it yields, or when a flush of any ring can start. It waits
 until its rows in flight have been written and its buffers have drained, writes the resume

@@ -537,18 +537,23 @@ module umq_ring_manager
     assign ring_count[ring] = count[ring];
   end
 
-  // Squeeze candidates: rings with at least a segment's worth of places between scan and
-  // tail that hold no message. The holes may lie in the tail segment, where a pass finds
-  // nothing to free.
+  // Squeeze candidates. The places from scan to the end of the tail segment, less count,
+  // must reach two segments. Every message is taken to lie ahead of the tail segment, so a
+  // candidate has a segment's worth of holes ahead of it and a pass there returns a segment.
+  // An emptied ring is also taken while scan lies ahead of its tail segment. With no request
+  // to move scan on, its head would never retire.
   always_ff @(posedge clk) begin
     for (int ring = 0; ring < RINGS; ring++) begin
-      logic [11:0] holes;
-      holes = {1'b0, segments[ring], 4'd0} - {1'b0, count[ring]} - 12'(scan_position[ring][3:0])
-              - ((tail_offset[ring] == '0) ? 12'd0 : 12'd16 - 12'(tail_offset[ring]));
+      logic [10:0] span;
+      logic [11:0] spare;
+      span = {next_sequence[ring], 4'd0} - scan_position[ring];
+      spare = {1'b0, span} - {1'b0, count[ring]};
       if (reset) begin
         squeeze_candidate[ring] <= 1'b0;
       end else begin
-        squeeze_candidate[ring] <= !holes[11] && (holes >= 12'd16) && !flush_busy[ring];
+        squeeze_candidate[ring] <= (segments[ring] > 7'd1) && !flush_busy[ring]
+                                   && ((!spare[11] && spare >= 12'd32)
+                                       || (count[ring] == '0 && span > 11'd16));
       end
     end
   end
