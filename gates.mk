@@ -70,7 +70,7 @@ reset-sim: $(GATE_MODELS)
 
 # Failing cases. Each rule breaks a copy of NETLIST, and the check must fail on it as its rule says.
 SCAN_CASE := swap_scan_inputs
-RESET_CASE := open_ready_flop
+RESET_CASE := open_ring_valid_flop
 
 test-scan-sim: $(GATE_MODELS)
 	@test -f $(NETLIST) || { echo "SCAN FAIL missing netlist $(NETLIST)"; exit 1; }
@@ -89,5 +89,5 @@ test-reset-sim: $(GATE_MODELS)
 		--rule tests/cases/reset/$(RESET_CASE).rule --out $(GATE_WORK)/cases/$(RESET_CASE).v
 	! $(MAKE) --no-print-directory -f $(GATES_MK) reset-sim NETLIST=$(GATE_WORK)/cases/$(RESET_CASE).v \
 		> $(GATE_WORK)/cases/$(RESET_CASE).log 2>&1
-	grep '^UNKNOWN req_ready = ' $(GATE_WORK)/cases/$(RESET_CASE).log
+	grep '^UNKNOWN ring_out_valid = ' $(GATE_WORK)/cases/$(RESET_CASE).log
 	grep '^RESET FAIL' $(GATE_WORK)/cases/$(RESET_CASE).log
