@@ -236,8 +236,8 @@ count after this edge, plus a request accepted at this edge, is at most three.
        predicted start, first row and bound mask.
    * - S2b
      - 2
-     - The admitted request moves into a free scan slot, and the row to issue is chosen and
-       loaded into the read register at edge 3.
+     - The admitted request moves into a free scan slot, and the row to issue is chosen under
+       the first-row holds and loaded into the read register at edge 3.
    * -
      - 3
      - The read register drives the row address to all eight banks, which sample it at
@@ -249,9 +249,10 @@ count after this edge, plus a request accepted at this edge, is at most three.
    * - S4
      - 5
      - The holes of the two previous hits and the bound are applied and the oldest match is
-       picked. The row-order and start checks are made. On a hit the valid bit is cleared and
-       ``count`` decrements at edge 7. ``scan`` moves over the holes found at edge 6. The
-       handle store address is driven for the first matching lane.
+       picked. The row-order and start checks are made, and a guessed start that passes is
+       confirmed. On a hit the valid bit is cleared and ``count`` decrements at edge 7.
+       ``scan`` moves over the holes found at edge 6. The handle store address is driven for
+       the first matching lane.
    * - S5
      - 6
      - The handle word is read and its half selected by slot[0]. The slot is freed, and the
@@ -273,19 +274,32 @@ rows. When a request finishes or is sent back to scan, its rows in the read regi
 and an issue of the same cycle are cancelled, and cancelled rows do not count as scanned.
 
 Every row must be read by an older request of the ring before a younger one reads it (the
-first-row rule). At issue this is enforced only against older requests whose first-row
-outcome is already known, by holding a first row until their last issued row has reached it.
-For the other older requests, S4 checks that each has been through the row and sends the
-younger request back to scan if one has not.
+first-row rule). A first row is held at issue in two cases. It waits until every older
+request of the ring whose first-row outcome is already known has issued that row, and it
+waits while an older request of the ring has a guessed first row (see below) that is not yet
+issued. For the other older requests, S4 checks that each has been through the row and sends
+the younger request back to scan if one has not. An older request that started at ``scan``
+counts as having been through every row before its first row. An older request whose guessed
+start S4 has not yet confirmed counts as having been through no row, because the guess can
+still fail and send it back to ``scan``.
 
 A request admitted behind an older request of its ring whose first-row outcome is still open
 would read the same first row, and with in-order hits it would only find the place that the
 older one takes. We therefore start it one place after the claim of the youngest such
 request, that is after the place which that request is expected to take. S4 sends it back to
-scan if ``scan`` has not reached that place. Without this, one ring with in-order hits ran at
-about 0.5 requests per cycle. A claim on the last place of the tail segment has no successor
-yet, and the request then starts at ``scan``. A request sent back when ``scan`` has passed its
-bound finishes with a miss.
+scan if ``scan`` has not reached that place, and otherwise the guess is confirmed. Without
+this, one ring with in-order hits ran at about 0.5 requests per cycle. A claim on the last
+place of the tail segment has no successor yet, and the request then starts at ``scan``. A
+request sent back when ``scan`` has passed its bound finishes with a miss.
+
+The hold on guessed first rows matters after a request has been sent back. Suppose that
+``scan`` stands at offset 5, request C of a ring still waits to issue its guessed first row
+at offset 8, and a younger request D of the same ring has just been sent back to ``scan``. D
+must not read row 0 yet, because C's guess can fail, and C would then restart in row 0 and
+may match the same entry. D waits until C's first row has been issued. If C is then sent
+back and D's row 0 reaches S4 before C has been through it, S4 sends D back again. In-order
+traffic is not slowed by this hold. There each guess lies at or after the first row of the
+request before it, so the younger first row would wait for the same older request anyway.
 
 When the claim in the admission register is on the last place of a segment, the start of the
 next request lies in the following segment. The admission register keeps a copy of its
@@ -459,7 +473,9 @@ The pipeline model checks these rules, and the bench tests them.
    younger request therefore cannot take an entry that an older one matches.
 4. A request admitted behind an older one whose first-row outcome is open starts one place
    after that request's claim, and S4 sends it back to scan if ``scan`` has not reached that
-   place.
+   place. Until S4 has confirmed that guess, the request counts as having read no row. A
+   younger first row of the ring waits while the guessed first row is not yet issued, and a
+   younger row that reaches S4 while the guess is open is sent back to scan.
 5. The head segment retires once the ring has more than one segment, ``scan`` lies beyond it,
    no admitted request started in it, the squeeze does not own the ring and no flush is
    running. A waiting request holds nothing, because it reads ``scan`` only at admission and

@@ -481,7 +481,11 @@ end;
 
 -- First row: every older request of the ring in S2 to S4 has issued it or
 -- has no rows left. An older request that has not started holds back the
--- younger one.
+-- younger one. The model picks a start only when the first row issues, so
+-- such a request stands for one whose guessed first row is still to issue,
+-- and a start that is not yet fixed counts as no row read. For an older
+-- request that starts at scan the RTL relies on the S4 row-order check
+-- instead, which this model leaves out.
 function first_row_free(request : request_t; row : position_t) : boolean;
 var
   other : request_t;

@@ -582,7 +582,10 @@ module umq_scan
 
   // Row issue. First rows go ahead of further rows, so that requests that hit at once use
   // one read each, and among each kind the oldest request goes first. A first row waits
-  // until every older request of its ring that is known to scan on has read that row.
+  // until every older request of its ring that is known to scan on has read that row, and
+  // while an older request of its ring still has a guessed first row to issue. That guess
+  // can fail and send the older request back to earlier rows, so our row must follow its
+  // first row through S4, where the outcome becomes known.
   logic                       from_slot;
   logic [SLOT_INDEX_BITS-1:0] pick_slot;
   logic [SCANS-1:0]           pick_onehot;
@@ -611,9 +614,11 @@ module umq_scan
       logic behind;
       behind = 1'b0;
       for (int other = 0; other < SCANS; other++) begin
-        if (other != slot && slot_pending[other] && slot_started[other] && older[other][slot]
+        if (other != slot && slot_pending[other] && older[other][slot]
             && slot_request[other].ring == slot_request[slot].ring
-            && row_before(slot_position[other][POSITION_BITS-1:3], slot_position[slot][POSITION_BITS-1:3])) begin
+            && ((slot_started[other]
+                 && row_before(slot_position[other][POSITION_BITS-1:3], slot_position[slot][POSITION_BITS-1:3]))
+                || (slot_first[other] && slot_predicted[other]))) begin
           behind = 1'b1;
         end
       end
@@ -626,8 +631,10 @@ module umq_scan
     logic behind;
     behind = 1'b0;
     for (int other = 0; other < SCANS; other++) begin
-      if (slot_pending[other] && slot_started[other] && slot_request[other].ring == entry_request.ring
-          && row_before(slot_position[other][POSITION_BITS-1:3], entry_position[POSITION_BITS-1:3])) begin
+      if (slot_pending[other] && slot_request[other].ring == entry_request.ring
+          && ((slot_started[other]
+               && row_before(slot_position[other][POSITION_BITS-1:3], entry_position[POSITION_BITS-1:3]))
+              || (slot_first[other] && slot_predicted[other]))) begin
         behind = 1'b1;
       end
     end
@@ -1060,7 +1067,8 @@ module umq_scan
   end
 
   // The row counts only if the guessed start held and every older request of the ring has
-  // already been through it
+  // already been through it. An older request whose own start is still a guess may yet go
+  // back to scan, so it counts as through no row at all.
   logic select_request;
   logic overtaken;
   logic misguessed;
@@ -1072,9 +1080,9 @@ module umq_scan
   always_comb begin
     overtaken = 1'b0;
     for (int other = 0; other < SCANS; other++) begin
-      if (SLOT_INDEX_BITS'(other) != select_slot && slot_held[other] && !slot_empty[other]
-          && older[other][select_slot] && slot_request[other].ring == select_ring
-          && position_before(slot_done[other], select_end)) begin
+      if (SLOT_INDEX_BITS'(other) != select_slot && slot_held[other] && older[other][select_slot]
+          && slot_request[other].ring == select_ring
+          && (slot_predicted[other] || (!slot_empty[other] && position_before(slot_done[other], select_end)))) begin
         overtaken = 1'b1;
       end
     end
