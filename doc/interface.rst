@@ -192,6 +192,11 @@ once no transfer of the ring is under way, and the others when the squeeze runs 
 ``CONFIG``). While an arrival waits for a segment, the squeeze gets at least every fourth read
 slot, so arrivals resume even while requests keep coming.
 
+Each ring can leave up to 46 places of its segments unused (up to 15 places before ``scan`` in
+its head segment, and fewer than 32 holes and unused places of its tail segment together,
+which the squeeze does not take), so ``arr_ready`` can fall with as few as 976 - ``RINGS`` x 46
+messages held, 240 at 16 rings.
+
 Register ring
 -------------
 
@@ -277,7 +282,8 @@ Registers are 32 bits wide. Addresses are word addresses. *r* is a ring number b
      - [6:0] squeeze threshold, reset value 32. The squeeze runs on a ring with holes while
        the number of free segments is below this value, and always while an arrival waits
        for a segment or a ring is being flushed. A pass that has started runs to the end of
-       its ring's region, so the free segments can rise above the threshold.
+       its ring's region unless it gives way to a request of its ring or to a flush, so the
+       free segments can rise above the threshold.
    * - 0x0002
      - ``STATUS``
      - RO
