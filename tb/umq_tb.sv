@@ -250,7 +250,10 @@ module umq_tb;
   int unsigned window_start = 0;
   int unsigned window_end = 0;
   int unsigned window_arrivals = 0;
+  int unsigned window_requests = 0;
   int unsigned window_results = 0;
+  int unsigned window_latency_min = 0;
+  int unsigned window_latency_max = 0;
 
   bit result_held = 1'b0;
   result_t held_result = '0;
@@ -363,7 +366,11 @@ module umq_tb;
         results_taken++;
         result_latency[res_id] = cycle - accepted_edge[res_id];
         last_result_latency = result_latency[res_id];
-        if (cycle >= window_start && cycle < window_end) window_results++;
+        if (cycle >= window_start && cycle < window_end) begin
+          if (window_results == 0 || last_result_latency < window_latency_min) window_latency_min = last_result_latency;
+          if (window_results == 0 || last_result_latency > window_latency_max) window_latency_max = last_result_latency;
+          window_results++;
+        end
       end
       result_held = res_valid && !res_ready;
       held_result = observed;
@@ -397,6 +404,7 @@ module umq_tb;
         outstanding++;
         requests_accepted++;
         last_request_edge = cycle;
+        if (cycle >= window_start && cycle < window_end) window_requests++;
         if (rst_n && first_request_after_reset == 0) first_request_after_reset = release_edges;
         void'(request_queue.pop_front());
       end
@@ -858,7 +866,7 @@ module umq_tb;
     // Steady request stream
     static bit stream_on = 1'b0;
 
-    static task start_stream(int ring, logic [31:0] tag, int ring_span = 1);
+    static task start_stream(int ring, logic [31:0] tag, int ring_span = 1, logic [31:0] tag_mask = 32'hffff_ffff);
       stream_on = 1'b1;
       fork
         begin
@@ -866,7 +874,7 @@ module umq_tb;
           while (stream_on) begin
             @(posedge clk);
             if (stream_on && request_queue.size() < 2) begin
-              push_request(ring + serial % ring_span, 0, 1'b1, tag, 32'hffff_ffff);
+              push_request(ring + serial % ring_span, 0, 1'b1, tag, tag_mask);
               serial++;
             end
           end
@@ -1168,6 +1176,38 @@ module umq_tb;
       for (int delay = 44; delay < 64; delay++) begin
         for (int taker = 13; taker < 17; taker++) link_under_wrapping_claim(1'b1, delay, taker);
       end
+
+      // Requests of one ring admitted behind long misses of another, one and two edges apart
+      for (int spacing = 1; spacing <= 2; spacing++) requests_behind_misses(spacing);
+    endtask
+
+    // Ring 1 takes the first 19 segments, so ring 0 starts in a fresh segment and scan stands
+    // at place 5 once the fillers are taken. A to E of ring 0 wait behind four misses of ring 1
+    // and are admitted one after the other with predicted starts. A takes m3 at place 8, B to D
+    // take m0 to m2 at places 5 to 7, and E must miss.
+    static task requests_behind_misses(int spacing);
+      int unsigned at;
+
+      // Ring setup
+      queue_reset(12);
+      for (int k = 0; k < 300; k++) push_arrival(1, 1, 32'h0d00_0000 + k, k % 4);
+      for (int k = 0; k < 5; k++) push_arrival(0, 1, 32'h10, k % 4);
+      for (int k = 0; k < 3; k++) push_arrival(0, 1, 32'h1, k % 4);
+      push_arrival(0, 1, 32'h2, 3);
+      wait_arrivals(1000, "rings behind misses setup");
+      for (int k = 0; k < 5; k++) push_request(0, 1, 1'b0, 32'h10, 32'hffff_ffff);
+      wait_quiet();
+
+      // Misses, then A to E
+      $display("ring 0 requests %0d edges apart behind misses of ring 1", spacing);
+      at = cycle + 4;
+      for (int k = 0; k < 4; k++) push_request(1, 9, 1'b0, 32'h0bad, 32'hffff_ffff, at + k);
+      push_request(0, 1, 1'b0, 32'h2, 32'hffff_ffff, at + 4);
+      for (int k = 1; k <= 4; k++) push_request(0, 0, 1'b1, 32'h0, 32'h0, at + 4 + spacing * k);
+      wait_quiet();
+
+      for (int k = model.count(1); k > 0; k--) push_take_oldest(1);
+      wait_quiet();
     endtask
 
     // Ring 12 streams requests that claim place after place of its tail segment (segment 1),
@@ -1586,6 +1626,97 @@ module umq_tb;
       end
 
       test_squeeze_scans();
+      emptied_ring();
+      rated_load();
+    endtask
+
+    // Nine newest messages go first, so scan stops at place 8 of the head segment and the
+    // empty ring has only 9 holes after it. Both segments must still come back.
+    localparam int EMPTY_RING_LIMIT = 4000;
+
+    static task emptied_ring();
+      int free_segments;
+      int free_slots;
+      int unsigned start;
+
+      queue_reset(12);
+      for (int k = 0; k < 17; k++) push_arrival(5, 1, 32'h0e50_0000 + k, k % 4);
+      wait_arrivals(200, "emptied ring setup");
+      for (int k = 16; k >= 8; k--) push_request(5, 1, 1'b0, 32'h0e50_0000 + k, 32'hffff_ffff);
+      wait_quiet();
+      for (int k = 0; k < 8; k++) push_take_oldest(5);
+      wait_quiet();
+
+      set_config(127);
+      start = cycle;
+      read_status(free_segments, free_slots);
+      while ((free_segments != STORE_SEGMENTS || free_slots != HANDLE_SLOTS) && cycle - start < EMPTY_RING_LIMIT) begin
+        cycles(200);
+        read_status(free_segments, free_slots);
+      end
+      if (free_segments != STORE_SEGMENTS || free_slots != HANDLE_SLOTS) begin
+        fail($sformatf("emptied ring 5: STATUS %0d free segments and %0d free slots %0d cycles after %s %0d and %0d",
+                       free_segments, free_slots, cycle - start, "CONFIG 127, expected", STORE_SEGMENTS,
+                       HANDLE_SLOTS));
+      end else begin
+        $display("emptied ring 5 gave its segments back within %0d cycles", cycle - start);
+      end
+    endtask
+
+    // With CONFIG at its reset value, sixteen rings of 28 messages take one arrival and one
+    // request for the oldest message on every edge, round robin. The rings cross a segment
+    // end about every 16 cycles between them, and none of them has holes after scan.
+    localparam int RATED_RINGS = 16;
+    localparam int RATED_WINDOW = 8192;
+    localparam int FIRST_ROW_LATENCY = 8;
+
+    static task rated_load();
+      real appends_per_cycle;
+      real requests_per_cycle;
+      int unsigned accepted_before;
+
+      // Ring setup
+      queue_reset(12);
+      reg_expect(ADDRESS_CONFIG, CONFIG_RESET_VALUE, 32'h7f, "CONFIG before the rated load");
+      for (int ring = 0; ring < RATED_RINGS; ring++) begin
+        for (int k = 0; k < 28; k++) push_arrival(ring, 1, 32'h0e60_0000 + 256 * ring + k, k % 4);
+      end
+      wait_quiet();
+
+      // Load and window
+      for (int k = 0; k < RATED_WINDOW + 768; k++) begin
+        push_arrival(k % RATED_RINGS, 1, 32'h0e70_0000 + k, k % 4);
+        push_take_oldest(k % RATED_RINGS);
+      end
+      accepted_before = arrivals_accepted;
+      wait (arrivals_accepted >= accepted_before + 512);
+      @(posedge clk);
+      window_arrivals = 0;
+      window_requests = 0;
+      window_results = 0;
+      window_start = cycle + 2;
+      window_end = window_start + RATED_WINDOW;
+      wait (cycle >= window_end);
+      cycles(2);
+
+      appends_per_cycle = real'(window_arrivals) / RATED_WINDOW;
+      requests_per_cycle = real'(window_requests) / RATED_WINDOW;
+      $display("rated load, window of %0d cycles: %0.3f appends and %0.3f requests per cycle, %s %0d to %0d",
+               RATED_WINDOW, appends_per_cycle, requests_per_cycle, "first-row hits at L =", window_latency_min,
+               window_latency_max);
+      if ($rtoi(appends_per_cycle * 1000.0 + 0.5) < 1000 || $rtoi(requests_per_cycle * 1000.0 + 0.5) < 1000
+          || window_latency_min != FIRST_ROW_LATENCY || window_latency_max != FIRST_ROW_LATENCY) begin
+        fail($sformatf("rated load: %0.3f appends and %0.3f requests per cycle, L = %0d to %0d, %s %0d",
+                       appends_per_cycle, requests_per_cycle, window_latency_min, window_latency_max,
+                       "expected 1.000, 1.000 and L =", FIRST_ROW_LATENCY));
+      end
+      wait_quiet(20000, "rated load");
+      check_status(RATED_RINGS, "after the rated load");
+
+      for (int ring = 0; ring < RATED_RINGS; ring++) begin
+        for (int k = model.count(ring); k > 0; k--) push_take_oldest(ring);
+      end
+      wait_quiet();
     endtask
 
     // The free list runs out while misses take every read slot, first with a pass started for
@@ -1800,6 +1931,60 @@ module umq_tb;
         end
       end
       check_status(1, "after the held requests");
+
+      flush_behind_pass();
+    endtask
+
+    // Ring 1 has a hole in every other place, so CONFIG 127 starts a normal pass on it, and
+    // requests of rings 2 to 15 on every edge take the read slots that the pass asks for.
+    // The flush of ring 0 must still get its read slots and finish.
+    localparam int FLUSH_LIMIT = 3000;
+
+    static task flush_behind_pass();
+      bit error;
+      logic [31:0] data;
+      logic [31:0] echo;
+      int unsigned start;
+
+      // Ring setup
+      queue_reset(12);
+      set_config(0);
+      for (int k = 0; k < 200; k++) push_arrival(0, 1, 32'h0f80_0000 + k, k % 4);
+      for (int k = 0; k < 240; k++) push_arrival(1, 1, 32'h0f90_0000 + k, k % 4);
+      for (int ring = 2; ring < 16; ring++) begin
+        for (int k = 0; k < 8; k++) push_arrival(ring, 1, 32'h0fa0_0000 + 16 * ring + k, k % 4);
+      end
+      wait_arrivals(2000, "flush behind a pass setup");
+      for (int k = 1; k < 240; k += 2) push_request(1, 1, 1'b0, 32'h0f90_0000 + k, 32'hffff_ffff);
+      wait_quiet();
+
+      // Requests on every edge, then the squeeze, then the flush
+      start_stream(2, 32'h0, 14, 32'h0);
+      cycles(300);
+      reg_write(ADDRESS_CONFIG, 127);
+      cycles(100);
+      reg_access(1'b1, ADDRESS_RING_CTRL + 0, 32'h0, error, echo);
+      if (error) fail("disabling ring 0 answered with an error");
+      model.set_enable(0, 1'b0);
+      start = cycle;
+      do begin
+        reg_read(ADDRESS_RING_CTRL + 0, data);
+        if (data[1] && cycle - start > FLUSH_LIMIT) begin
+          reg_read(ADDRESS_RING_COUNT + 0, echo);
+          fail($sformatf("flush of ring 0 still running %0d cycles after the disable, RING_COUNT %0d, %s %0d cycles",
+                         cycle - start, echo[10:0], "expected done within", FLUSH_LIMIT));
+        end
+      end while (data[1]);
+      $display("flush of ring 0 behind a pass on ring 1 done within %0d cycles", cycle - start);
+      stop_stream();
+      wait_quiet();
+
+      // Everything of ring 0 is back
+      reg_expect(ADDRESS_RING_COUNT + 0, 0, 32'h7ff, "ring flushed behind a pass");
+      check_status(15, "after the flush behind a pass");
+      enable_ring_when_flushed(0, 4);
+      for (int k = model.count(1); k > 0; k--) push_take_oldest(1);
+      wait_quiet();
     endtask
 
     // Queue reset run
@@ -1939,6 +2124,51 @@ module umq_tb;
       wait_quiet();
       check_ring_counters(4, "after the cut scans");
       check_status(1, "after the cut scans");
+
+      // rst_n falls early, halfway and late in a cycle
+      reset_under_load(0.1);
+      reset_under_load(period_ns / 2.0);
+      reset_under_load(period_ns - 0.1);
+    endtask
+
+    // Arrivals and requests are offered on every edge with results coming out when rst_n
+    // falls. The monitor takes the transfers of edges 1 and 2 into the model and empties it
+    // at edge 3, where no port may accept anything.
+    static task reset_under_load(real fall_ns);
+      int unsigned start;
+
+      // Traffic on four rings
+      for (int k = 0; k < 64; k++) push_arrival(k % 4, 1, 32'h7b00_0000 + k, k % 4);
+      wait_arrivals(400, "reset under load setup");
+      for (int k = 0; k < 400; k++) begin
+        push_arrival(k % 4, 1, 32'h7b10_0000 + k, k % 4);
+        push_take_oldest((k + 1) % 4);
+      end
+
+      // Reset after an edge with a transfer on every port
+      start = cycle;
+      do begin
+        @(posedge clk);
+        if (cycle - start > 200) fail("reset under load: no edge with a transfer on every port");
+      end while (!(arr_valid && arr_ready && req_valid && req_ready && res_valid && res_ready));
+      #(fall_ns);
+      rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      if (arr_ready || req_ready || res_valid) begin
+        fail($sformatf("arr_ready %0b req_ready %0b res_valid %0b at clk edge 3 of rst_n low, %s %0.3f ns %s",
+                       arr_ready, req_ready, res_valid, "expected all low, rst_n fell", fall_ns, "after an edge"));
+      end
+
+      // Release and an empty queue
+      clear_stimulus();
+      wait (reset_edges >= 12);
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait (release_edges >= 9);
+      repeat (10) @(posedge ring_clk);
+      for (int ring = 0; ring < 4; ring++) check_ring_counters(ring, "after a reset under load");
+      check_global_counters("after a reset under load");
+      check_status(0, "after a reset under load");
     endtask
 
     // Ring reset run
