@@ -1131,7 +1131,8 @@ It matches results by ``res_id``. The bench run is selected with ``test=NAME``.
      - Same-edge arrival and request, a request queued behind a long scan, back-to-back
        requests to one ring, younger requests while the first one moves to the next row, a
        ring emptied while an arrival for it is in flight (ping-pong), a request waiting while
-       its ring empties and refills
+       its ring empties and refills, requests of one ring admitted behind long misses of
+       another
    * - ``test=limits``
      - Segments and slots drained to the reserve with a matching request right behind the last
        accepted arrival, invalid and disabled rings, one ring holding most segments while
@@ -1139,12 +1140,16 @@ It matches results by ``res_id``. The bench run is selected with ``test=NAME``.
    * - ``test=squeeze``
      - Squeeze after in-order hits, passes that resume, the squeeze stopping at the segment of
        a waiting bound, free list empty with a long stream of missing requests, steady
-       requests to one ring while an arrival waits
+       requests to one ring while an arrival waits, an emptied ring giving back both its
+       segments, sixteen rings taking an arrival and a first-row request every cycle with
+       ``CONFIG`` at its reset value (1.000 appends and requests per cycle, *L* = 8)
    * - ``test=flush``
-     - A loaded ring disabled, flushed, enabled again and given a first request
+     - A loaded ring disabled, flushed, enabled again and given a first request, and a flush
+       while a pass on another ring waits for read slots
    * - ``test=reset_clk``
      - ``clk`` reset alone in mid-traffic with a ring write in flight, then a ring access and a
-       queue transfer in the first cycle after reset
+       queue transfer in the first cycle after reset, and ``rst_n`` falling with a transfer on
+       every port, where the readies and ``res_valid`` must be low at the third edge
    * - ``test=reset_ring``
      - ``ring_clk`` reset alone in mid-traffic, then an access in the first cycle after reset
    * - ``test=regring``

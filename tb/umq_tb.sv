@@ -1181,10 +1181,11 @@ module umq_tb;
       for (int spacing = 1; spacing <= 2; spacing++) requests_behind_misses(spacing);
     endtask
 
-    // Ring 1 takes the first 19 segments, so ring 0 starts in a fresh segment and scan stands
-    // at place 5 once the fillers are taken. A to E of ring 0 wait behind four misses of ring 1
-    // and are admitted one after the other with predicted starts. A takes m3 at place 8, B to D
-    // take m0 to m2 at places 5 to 7, and E must miss.
+    // Ring 1 takes the first 19 segments, and the next one holds ring 0's five fillers, three
+    // messages of tag 1 and one of tag 2, so scan stands at place 5 once the fillers are taken.
+    // Requests A to E of ring 0 wait behind four misses of ring 1 and are admitted with
+    // predicted starts. A takes the tag 2 message, B to D the three of tag 1 in order, and E
+    // must miss.
     static task requests_behind_misses(int spacing);
       int unsigned at;
 
