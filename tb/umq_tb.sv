@@ -724,10 +724,11 @@ module umq_tb;
         @(posedge clk);
         if (cycle - start > limit) begin
           logic [31:0] status;
+          string waiting;
+          waiting = $sformatf("%s: %0d arrivals and %0d requests waiting, %0d results missing after %0d cycles",
+                              what, arrival_queue.size(), request_queue.size(), outstanding, limit);
           reg_read(ADDRESS_STATUS, status);
-          fail($sformatf({"%s: %0d arrivals and %0d requests waiting, %0d results missing after %0d cycles, ",
-                          "%0d messages stored, STATUS %0d free segments %0d free slots"},
-                         what, arrival_queue.size(), request_queue.size(), outstanding, limit, model.stored(),
+          fail($sformatf("%s, %0d messages stored, STATUS %0d free segments %0d free slots", waiting, model.stored(),
                          status[6:0], status[26:16]));
         end
       end
