@@ -321,7 +321,7 @@ module umq_tb;
       if (reset_edges < 1000000) reset_edges++;
       release_edges = 0;
       result_held = 1'b0;
-      if (reset_edges >= 4 && (arr_ready || req_ready || res_valid)) begin
+      if (reset_edges >= 3 && (arr_ready || req_ready || res_valid)) begin
         fail($sformatf("arr_ready %0b req_ready %0b res_valid %0b at clk edge %0d of rst_n low",
                        arr_ready, req_ready, res_valid, reset_edges));
       end
