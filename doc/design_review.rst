@@ -7,8 +7,9 @@ covers it. Rows R1 to R12 come from the first review and rows S1 to S4 from a se
 the revised plan. Rows M1 to M3 are faults that the ordering models found in the rules as
 first drafted. Rows W1 to W3 are weaknesses found after the RTL was written, rows C1 to
 C8 are faults found in closure of the routed block that changed the design or the flow,
-rows E1 to E4 are faults that the I/O ECO work found, and rows F1 to F3 are faults of
-release 1.0's timing ECO and hand-off views. Rule
+rows E1 to E4 are faults that the I/O ECO work found, rows F1 to F3 are faults of
+release 1.0's timing ECO and hand-off views, and rows G1 to G6 are faults of release 1.0's RTL
+and build that could be seen at the ports or in its recipe. Rule
 numbers refer to the section Ordering rules and interlocks of
 :doc:`Madura-UMQ plan <plan>`, and bench runs are named by their ``test=`` argument.
 
@@ -354,3 +355,64 @@ numbers refer to the section Ordering rules and interlocks of
      - ``make test-check-lef-clocks`` (fails on an abstract with ``clk`` as ``USE SIGNAL``);
        ``make views`` of ``seventh_pass``: both pins ``USE CLOCK``
        in the abstracts of both revisions
+   * - G1
+     - Ring 0 holds m0 to m3 after five taken messages, and four long misses of ring 1 delay
+       its requests A to E in the admission register. D is guessed to start at m3's place
+       and E one place later, on an empty row. E is sent back to ``scan`` and issues row 0 at
+       once, because the first-row hold looked only at older requests that had started, and
+       S4 counted D as through row 0 from its guessed start. E took m2, which D should take.
+     - high
+     - A first row also waits while an older request of the ring has a guessed first row not
+       yet issued, and S4 counts an older request with an unconfirmed guess as through no
+       row (rule 4, ``umq_scan``).
+     - ``test=ordering``, phase ``requests_behind_misses`` with the requests one and two
+       edges apart (fails on release 1.0 with E's hit on m2)
+   * - G2
+     - A squeeze pass on ring 1 asks for the read port every cycle, but the scans of rings 2
+       to 15 take every slot and no request of ring 1 comes to make it yield. A flush is
+       started only from idle, so disabling ring 0 left ``RING_CTRL`` at 2 for over 20,000
+       cycles.
+     - high
+     - A pass also ends once a flush of any ring can start (``flush_waiting`` in
+       ``umq_squeeze``).
+     - ``test=flush``, phase ``flush_behind_pass`` (fails on release 1.0 after 3,000 cycles
+       with ``RING_COUNT`` 200)
+   * - G3
+     - The squeeze's candidate rule counted the places of a consumed head segment that had
+       not yet retired, and holes in the tail segment, where a pass frees nothing. Under one
+       arrival and one oldest-first request a cycle over 16 rings, rings were taken at each
+       segment crossing and rates fell to 0.99 appends and 0.985 requests per cycle, with
+       first-row hits at L = 9 to 11.
+     - high
+     - A ring with two or more segments is a candidate when the places from ``scan`` to the
+       end of its tail segment, less ``count``, reach 32 (``umq_ring_manager``).
+     - ``test=squeeze``, phase ``rated_load`` (1.000 appends and requests per cycle and
+       every hit at L = 8 at ``CONFIG`` = 32)
+   * - G4
+     - A ring emptied by oldest-first hits leaves ``scan`` at offset 8 of its head segment
+       with 9 holes after it. It was never a candidate and no request moved ``scan``, so it
+       kept two segments for good.
+     - medium
+     - An emptied ring is a candidate while ``scan`` lies ahead of its tail segment, so its
+       pass moves ``scan`` on and the head retires.
+     - ``test=squeeze``, phase ``emptied_ring`` (``STATUS`` reads 64 free segments and
+       1,024 free slots)
+   * - G5
+     - ``arr_ready``, ``req_ready`` and ``res_valid`` were still high as sampled at the third
+       ``clk`` edge after ``rst_n`` fell, while the logic behind them was already in reset,
+       so transfers at that edge were lost.
+     - medium
+     - The three outputs are masked with the synchronized reset (``umq_append``,
+       ``umq_result``, ``umq``).
+     - ``test=reset_clk``, phase ``reset_under_load``, and the bench's reset monitor in every
+       run (low from edge 3)
+   * - G6
+     - The ECO routes stopped only on DRT-1231, unrouted nets and antennas, and the block's
+       route on none of the router's marks, so ``make signoff`` could pass with router marks
+       in a delivered database.
+     - high
+     - Every detailed route of the build (the block's, the timing ECO's and the I/O ECO's)
+       fails when its report holds a mark, or when the report does not agree with the
+       router's final count in its log (``scripts/route_gate.py``).
+     - ``make -f flow.mk test-route-gate`` (fails on a report with three marks, a cut line,
+       a missing report and a count that disagrees with the log)
