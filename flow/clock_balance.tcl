@@ -36,6 +36,9 @@ utl::info FLW 949 "Delay buffers of the tree builder removed: $removed"
 # Registers of each leaf driver, with the driver's clock input
 set registers [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin clocks] eq ""} {
+        utl::error FLW 947 "No clock reaches [get_full_name $pin]"
+    }
     if {[lsearch -exact [get_property [get_property $pin clocks] name] clk] < 0} {
         continue
     }

@@ -43,6 +43,25 @@ proc group_center {points} {
     return [list $x $y]
 }
 
+# The tree builder drops one of two sinks that stand on the same point, and then leaves its
+# clock pin unconnected (CTS-0179). Gates of neighbouring buffer entries can share a group
+# centre, so a point that a gate or register already holds moves the gate one site east.
+set ::site_width [[lindex [$block getRows] 0] getSpacing]
+set ::taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] ne "NULL"} {
+        dict set ::taken [$inst getLocation] 1
+    }
+}
+
+proc free_point {x y} {
+    while {[dict exists $::taken "$x $y"]} {
+        incr x $::site_width
+    }
+    dict set ::taken "$x $y" 1
+    return [list $x $y]
+}
+
 set gates [lmap inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set inst
@@ -64,7 +83,7 @@ foreach gate $gates {
     set groups [split_sinks $points]
 
     # The first group keeps the gate, each further one gets a copy
-    lassign [group_center [lindex $groups 0]] x y
+    lassign [free_point {*}[group_center [lindex $groups 0]]] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     set index 0
@@ -86,7 +105,7 @@ foreach gate $gates {
             $iterm disconnect
             $iterm connect $copy_net
         }
-        lassign [group_center $group] x y
+        lassign [free_point {*}[group_center $group]] x y
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         incr copies
