@@ -118,7 +118,10 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 981 "Touched nets to route again: $touched"
-log_cmd global_route -end_incremental -verbose
+# A few gcells can stay over capacity where the hold buffers went in (3 on M3 in the
+# first ECO of run eighth_pass). The detailed route clears such spots, and its gate fails
+# the stage on any mark that is left, so the global route is allowed to finish with them.
+log_cmd global_route -end_incremental -allow_congestion -verbose
 
 # The detailed route runs in sessions of its own (eco_route.tcl), under the routing lock.
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
