@@ -62,14 +62,13 @@ north and south edges. Pins are 24 nm wide on M4 (west and east) and M5 (north a
      - x 77.676 to 96.108
 
 The flow fixes the edge, the layer and the order of each group, and the pin placer chooses
-where on the edge the group sits. The base spans are those of the current routed database
-(run ``first_pass_route3``), where the pins stand 96 nm apart, and they can move with a new
-placement. The top must take the pin places from the LEF of the revision that it integrates.
-The ECO script places the result pins itself, four M5 tracks (192 nm) apart and ending 5 um
-west of the middle of the edge, to keep clear of the ``clk`` pin and its input buffer. The ECO
-span above follows from that rule and the M5 track grid, and the ECO has not been run yet. The
-west half of the south edge is empty in the base revision, and the east edge is empty in the
-ECO revision.
+where on the edge the group sits. The base spans above are those that
+``scripts/pin_spans.py`` reads from the flow's placed database, where the pins stand 96 nm
+apart, and they can move with a new placement. The top must take the pin places from the LEF of the
+revision that it integrates. The ECO script places the result pins itself, four M5 tracks
+(192 nm) apart and ending 5 um west of the middle of the edge, to keep clear of the ``clk`` pin
+and its input buffer. The west half of the south edge is empty in the base revision, and the
+east edge is empty in the ECO revision.
 
 VDD and VSS are pins on the block's own mesh, nine vertical stripes on M9 and eight horizontal
 stripes on M8 for each net, 1.0 um wide at a 21.6 um pitch over the whole core. VSS stripes
@@ -80,9 +79,10 @@ outline, and no top-level signal may cross the block.
 Port budgets
 ------------
 
-Each data input goes straight into a port register and each output comes straight from one.
-Inside the block a budget therefore covers only the wire and setup, or clock-to-output and
-wire. The maximum external delays below are in picoseconds, and the minimum is 0 ps on all
+Each data input goes straight into a port register and each output comes straight from one,
+except that ``arr_ready``, ``req_ready`` and ``res_valid`` pass an AND gate with the
+synchronized reset. Inside the block a budget therefore covers only the wire and setup, or
+clock-to-output and wire. The maximum external delays below are in picoseconds, and the minimum is 0 ps on all
 ports.
 
 .. list-table::
@@ -172,56 +172,51 @@ synchronized and constrained inside the block. The top should declare them async
 The top balances its neighbours against the ``clk`` tree of the block, which must stay within
 350 ps of insertion delay and 80 ps of skew at SS and at FF. Both are measured by
 ``make check-clock-tree`` over the registers and the 24 register-file clock pins, taking the
-latest arrival after the pin (derated late) at SS and the earliest (derated early) at FF. The
-figures below are those of the current database, and they will be replaced by the figures of
-the closed run.
+latest arrival after the pin (derated late) at SS and the earliest (derated early) at FF, on
+the extracted parasitics of release 1.0 (run ``sixth_pass``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 29 29
+   :widths: 34 16 25 25
 
    * - ``clk`` tree
      - Target
-     - ``first_pass_route3``, extracted parasitics
-     - Rebuilt tree (clock tree record, run 11), global-routing estimate
+     - Base
+     - I/O ECO
    * - Insertion delay at SS
      - 350 ps
-     - 390.6 ps (missed)
-     - 296.1 ps
+     - 293.5 ps
+     - 295.7 ps
    * - Skew at SS
      - 80 ps
-     - 132.4 ps (missed)
-     - 70.1 ps
+     - 65.3 ps
+     - 65.8 ps
    * - Insertion delay at FF
      - 350 ps
-     - not recorded
-     - 171.0 ps
+     - 168.3 ps
+     - 170.0 ps
    * - Skew at FF
      - 80 ps
-     - 93.1 ps (missed)
-     - 41.2 ps
+     - 37.9 ps
+     - 38.4 ps
 
-``first_pass_route3`` is the current routed database, measured on its SPEF. The rebuilt tree
-(gate copies beside their registers, upper nets on M6 and M7) was built on the placement of
-that run and read after a global routing, and it has not been routed and extracted yet. The
-Liberty models also carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-on ``clk``, from which the top can read the insertion delay of the revision that it integrates.
+The Liberty models also carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on ``clk``, from which the top can read the insertion delay of the revision that it
+integrates.
 
 Power and IR drop
 -----------------
 
-The block draws 37.6 mW in the whole sign-off run of ``first_pass_route3``. The figure is taken
-at the typical corner in ``func``, with the activity of the sustained workload bench run
-(``test=workload``) on the final netlist and its extracted parasitics, at 1.111 ns on ``clk``
-and 5 ns on ``ring_clk``. Glitch power is not counted. Of the total, 24.0 mW are the twelve
-register files at an assumed 2.0 mW each, because the kit's view of the macro carries only
-placeholder power tables.
+The block draws 38.7 mW in the base revision and 38.8 mW in the I/O ECO revision, in the
+sign-off runs of release 1.0 (run ``sixth_pass``). The figure is taken at the typical corner
+in ``func``, with the activity of the sustained workload bench run (``test=workload``) on the
+final netlist and its extracted parasitics, at 1.111 ns on ``clk`` and 5 ns on ``ring_clk``. Glitch power is not counted. Of
+the total, 24.0 mW are the twelve register files at an assumed 2.0 mW each, because the kit's
+view of the macro carries only placeholder power tables.
 
 The static drop inside the block is limited to 2% of the supply on each rail, VDD and VSS, at
-that power and with ideal supplies at the M9 pins. The sign-off run passed this check, but
-its drop figure is not recorded yet. Until it is, the top should count the block as using
-its whole 2% on each rail, and whatever the chip allows beyond that is left to the top grid
-down to those pins.
+that power and with ideal supplies at the M9 pins. Sign-off reads 1.57% (11.0 mV) in each
+revision of release 1.0. The top's own drop down to those pins adds to it.
 
 Register-file estimates
 -----------------------
@@ -275,8 +270,8 @@ pins and the new budgets need.
    * - Cells changed
      -
      - Buffers and sizes on the paths between ``arr_*`` or ``res_*`` and their registers, at
-       most 4,574 cells (4% of the 114,374 base instances without fill) added, removed,
-       resized or moved
+       most 4% of the base instances without fill added, removed, resized or moved
+       (4,340 of 108,519 in release 1.0)
    * - Constraints
      - ``constraints/umq_func.sdc``, ``umq_shift.sdc``
      - ``eco/umq_func.sdc``, ``umq_shift.sdc``
