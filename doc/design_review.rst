@@ -8,8 +8,9 @@ the revised plan. Rows M1 to M3 are faults that the ordering models found in the
 first drafted. Rows W1 to W3 are weaknesses found after the RTL was written, rows C1 to
 C8 are faults found in closure of the routed block that changed the design or the flow,
 rows E1 to E4 are faults that the I/O ECO work found, rows F1 to F3 are faults of
-release 1.0's timing ECO and hand-off views, and rows G1 to G6 are faults of release 1.0's RTL
-and build that could be seen at the ports or in its recipe. Rule
+release 1.0's timing ECO and hand-off views, rows G1 to G6 are faults of release 1.0's RTL
+and build that could be seen at the ports or in its recipe, and rows G7 and G8 are faults of
+the flow that the first layout of the mended RTL found. Rule
 numbers refer to the section Ordering rules and interlocks of
 :doc:`Madura-UMQ plan <plan>`, and bench runs are named by their ``test=`` argument.
 
@@ -415,4 +416,21 @@ numbers refer to the section Ordering rules and interlocks of
        fails when its report holds a mark, or when the report does not agree with the
        router's final count in its log (``scripts/route_gate.py``).
      - ``make -f flow.mk test-route-gate`` (fails on a report with three marks, a cut line,
-       a missing report and a count that disagrees with the log)
+       a missing report and a count that disagrees with the log); run ``eighth_pass``: the
+       block's route and the timing ECO's passed it with 0 marks
+   * - G7
+     - Two clock-gate copies of neighbouring buffer entries got the same group centre. The
+       tree builder kept one of the two sinks on that point and left the other's ``CLK``
+       unconnected (CTS-0179), so four registers had no clock and the balance script stopped
+       with STA-2200.
+     - high
+     - A copy moves one site east while its point is held by another gate or register, and
+       the balance script stops with FLW-0947 on a register that no clock reaches.
+     - Run ``eighth_pass``, second attempt: 177 gates, 985 copies, no CTS-0179
+   * - G8
+     - The timing ECO's incremental global route stopped with GRT-0116 on an overflow of 3 on
+       M3 after 267 hold buffers went in.
+     - medium
+     - The incremental global route may finish with overflow, and the detailed route and its
+       gate judge the result.
+     - Run ``eighth_pass``, trial from the timing ECO: one try to 0 router marks

@@ -34,6 +34,10 @@ eco_session (7th)      detailed route     n/a       n/a       n/a      n/a      
 timing_eco (7th)       sign-off, partial  +3.6      0         +6.1     n/a       0        13,666      eco_route.rst
 io_eco (7th)           sign-off, partial  +3.8      0         +5.8     n/a       0        13,718      eco_route.rst
 eco_release_1_0 (7th)  detailed route     n/a       n/a       n/a      n/a       stopped  n/a         eco_route.rst
+eighth_pass (1st)      clock tree         n/a       n/a       n/a      n/a       n/a      n/a         eighth_pass.rst
+eighth_pass            detailed route     -3.0      -0.026    +10.0    0         0        n/a         eighth_pass.rst
+timing_eco (8th)       sign-off           +10.8     0         +8.7     n/a       0        13,570      eighth_pass.rst
+io_eco (8th)           repair             n/a       n/a       n/a      n/a       n/a      n/a         eighth_pass.rst
 =====================  =================  ========  ========  =======  ========  =======  ==========  ======================
 
 ``frozen_placement`` is the placement on the frozen outline (50.0% utilization).
@@ -71,3 +75,9 @@ judged by sign-off's slack, clocks, electrical, parasitics, corners, placement a
 checks only; their DRC column is the ECO router's own count. ``eco_release_1_0`` is the release
 1.0 ECO stage run again on the same base; it repeated that stage's first three rounds and was
 stopped in the fourth.
+``eighth_pass`` is the first layout of the RTL with the mends of review rows G1 to G5. Its first
+attempt stopped in the clock-tree stage, and its row gives the second attempt's figures at
+global routing (WNS, TNS and hold) and after detailed routing. That attempt stopped in the
+timing ECO's global route, and ``timing_eco (8th)`` is the same build taken on from there by
+hand with the fix, judged by a whole ``signoff run`` (SIGNOFF PASS). ``io_eco (8th)`` stopped in
+its repair.

@@ -28,26 +28,62 @@ that commit with an empty build folder.
 - The delivered base still holds 148 marks of its timing ECO's own detailed router, which
   sign-off's routing, DRC and LVS checks did not find (runs/eco_route.rst).
 
-Release 1.1 removes those marks. The timing ECO's route now runs a new session a try and
-reroutes first the nets that could stop the router (runs/eco_route.rst). Run `seventh_pass`
-built the base from the release 1.0 flow and then took both ECOs through the new route, at
-commit 4de1c8e, whose implementation scripts are those of this commit:
+Release 1.1 is not yet released. It is to deliver three groups of changes:
 
-- Timing ECO: 0 router marks in one try, no DRT-1231 stop, 36 min instead of 1 h 55 min.
-- I/O ECO from that base: 0 router marks in one try, changed share 0.38% (`make check-eco`).
-- Sign-off's slack, clocks, electrical, parasitics, corners, placement and routing checks
-  passed on both, as did `frozen` on the I/O ECO, and the four own scripts passed on both.
+- The timing ECO's route runs a new session a try and reroutes first the nets that could stop
+  the router, so the base has no router marks (runs/eco_route.rst). Run `seventh_pass` took
+  both ECOs through that route on a base built from the release 1.0 flow: 0 router marks in
+  one try each, and sign-off's slack, clocks, electrical, parasitics, corners, placement and
+  routing checks and the four own scripts passed on both.
+- The RTL mends five faults of release 1.0 that show at the ports with legal input: matching
+  order behind a guessed start, a flush held off by a squeeze pass, squeeze candidates that
+  slowed rated traffic, an emptied ring that kept two segments, and readies still high at the
+  third edge of a `clk` reset (doc/design_review.rst, rows G1 to G5). Each has a phase of the
+  bench that fails on release 1.0 and passes now.
+- Every detailed route of the build fails its make target on any router mark (row G6), and the
+  abstracts give `clk` and `ring_clk` as `USE CLOCK`.
+
+Run `eighth_pass` (runs/eighth_pass.rst), one `make signoff` from a clean clone, was to release
+it and stopped twice: at the clock tree, where two clock-gate copies on one point left four
+registers unclocked, and at the timing ECO's global route, with 3 gcells of overflow. Both
+are fixed. The second attempt's build was taken on from the timing ECO by hand, at commit
+ce29ff9, as a trial and not as a release run:
+
+- Base: every route ended with 0 router marks and passed its gate (the block's in 6 iterations,
+  the timing ECO's in one try), `signoff run signoff/umq.toml` gave **SIGNOFF PASS** (28 checks),
+  and the scan, reset, layout and clock-tree scripts passed. Setup +10.8 ps at SS, hold +8.7 ps
+  at FF, clk 291.1 ps and 59.2 ps at SS, 38.6 mW and 1.64% drop, 107,969 instances.
+- The bench on this RTL gives 1.000 appends and 8 scanned entries a cycle, first-row hits at
+  L = 8 and a row step of 1.
+- I/O ECO: its repair stopped with ODB-0373 on a held net of the scan unit, so the revision
+  was not built.
 
 What is open:
 
-- Release 1.1 is not yet released. The run that releases it, one `make signoff` of the release
-  commit from a clean clone, has not been made, so `seventh_pass` has no full sign-off run and
-  runs/signoff.csv still holds `sixth_pass`.
-- Release 1.0's 148 marks are classed by the router's own count only. The run of the release
-  1.0 stage that was to class each against the database and the GDS was stopped before its
-  end (runs/eco_route.rst).
+- Release 1.1 is not released. Its release run, one `make signoff` of the release commit from
+  a clean clone, has still to be made (about 4 h), and until then runs/signoff.csv, the table
+  below and the integration guide give release 1.0's run `sixth_pass`.
+- The I/O ECO does not build on the new RTL. Its repair holds every net outside the paths
+  between its ports and their registers, and it now stops on nets that `res_valid` and
+  `res_ready` share with the reset and the credit logic (runs/eighth_pass.rst).
+- Release 1.0's 148 marks are classed by the router's own count only (runs/eco_route.rst).
 - The RTL comparison is not a full proof: 29 of 38,604 compare points rest on 20,000 random
   cycles, and it holds `scan_en` at 0.
+- Weaknesses of the mends and their tests, found while writing them and not yet answered:
+  - The candidate rule counts every message as if it lay ahead of the tail segment, so a
+    middle segment of holes stays while the tail holds a message, and a ring whose messages
+    all lie in its tail segment, with only holes after `scan`, keeps its head until a request
+    comes. The least number of messages held when `arr_ready` falls (240 at 16 rings,
+    doc/interface.rst) allows for both.
+  - With the new first-row hold, the S4 term for unconfirmed guesses is not reached by the
+    bench on its own, so a mutant of it alone would survive if drawn.
+  - The pipeline model (`make model`) does not model guessed starts. It holds a first row
+    behind every older request of its ring that has not started, which is stronger than the
+    RTL's hold, so it checks the ordering rules but not the guess and its confirmation.
+  - The rated-load phase measures 8,192 cycles, not 20,000. No phase tests a ring whose only
+    holes lie in its tail segment. The matching-order phase is the one layout at two request
+    spacings, and long random traffic on one ring with about eight requests in flight is not
+    in the bench.
 
 Every figure that passes through the register file rests on its typical-only Liberty view and
 is an estimate. The table gives release 1.0's figures, with `seventh_pass`'s where they were
@@ -102,7 +138,7 @@ The repository carries no tags, so a release is named by its commit.
 | Version | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | d5a344b | `sixth_pass` | First release: base and I/O ECO revisions signed off |
-| 1.1 | not yet released | | Timing ECO route without router marks; abstracts give `clk` and `ring_clk` as `USE CLOCK` |
+| 1.1 | not yet released | | Timing ECO route without router marks; five RTL faults mended (review rows G1 to G5); every detailed route fails on a router mark; abstracts give `clk` and `ring_clk` as `USE CLOCK` |
 
 Release 1.0 is rebuilt from a clean clone checked out at d5a344b, with `build/` linked to an
 empty folder, by `make signoff` (about 5 h 23 min at the pinned 8 threads), with the tools
@@ -123,9 +159,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus
 This runs the lock, design, bench, coverage and mutant checks of `signoff` on the RTL, the flow
 through global placement at full size, `signoff run --early` on the placed database, and
 the floorplan, abstract clock-pin and route gate checks with their own failing cases. CI runs
-it through `.ci/run`. On a clean clone of commit 4de1c8e it passed 7 of 7 in 20 minutes with
-an empty HOME, at low priority while a detailed route shared the machine, and CI on commit
-d5a344b passed in 15 minutes. Its longest path is synthesis and the global placement of the
+it through `.ci/run`. On a clean clone of commit 58f1151 it passed 8 of 8 in 22 minutes with
+an empty HOME, at low priority beside the synthesis and placement of a `make signoff`, and CI
+on commit d5a344b passed in 15 minutes. Its longest path is synthesis and the global placement of the
 full design (4 and 12 minutes), and the other checks run beside them.
 
 Other targets:
