@@ -130,7 +130,9 @@ Timing ECO                     1 h 55 min                  43 min
 
 The I/O ECO's changed-cell bound in ``signoff/umq_eco.toml`` (4,260) lies below 4% of this
 base (4,318 of 107,969). The base's layout picture is ``runs/eighth_pass.png``, drawn by
-``scripts/gds_picture.py`` from its GDS.
+``scripts/gds_picture.py`` from its GDS. The reset check's failing case, which now leaves the flop behind
+``ring_out_valid`` open, was run on the trial's netlist (``make test-reset-sim``) and failed as
+it must (``UNKNOWN ring_out_valid = x``, ``RESET FAIL 132 unknown samples``).
 
 What was not run or stays open
 ------------------------------
@@ -141,5 +143,3 @@ What was not run or stays open
   nets that ``res_valid`` and ``res_ready`` now share with the reset and the credit logic, or
   hold them in a way that the resizer accepts.
 - The trial's sign-off is of a build taken on by hand, and its runs/signoff.csv was not kept.
-- The reset check's new failing case (``make test-reset-sim``, the flop behind
-  ``ring_out_valid``) was not run on a netlist.
