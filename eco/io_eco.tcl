@@ -103,6 +103,43 @@ foreach name $results {
 utl::info FLW 993 [format "Result pins from x = %.3f to %.3f um on the south edge" \
     [expr {[lindex $tracks $first] / double($dbu)}] [expr {[lindex $tracks $last] / double($dbu)}]]
 
+# Stub buffers where a port buffer shares its net
+# A port buffer whose inner net also reaches other cells (res_valid feeds the credit return,
+# res_ready a wide cone) gets a buffer at its own place in front of it (output) or behind it
+# (input). The long wire to the new pin is then a net of its own between two cells that the
+# repair may change, and the cells that stay behind keep their net and its wires.
+set stubs {}
+foreach name $results {
+    set bterm [$block findBTerm $name]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+        set inner {}
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ne [$bterm getNet]} {
+                set inner $net
+            }
+        }
+        if {$inner eq "" || [llength [$inner getITerms]] <= 2} {
+            continue
+        }
+        set box [$inst getBBox]
+        set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        set stub umq_io_eco_stub_[llength $stubs]
+        if {$output} {
+            set load [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load -location $location \
+                -buffer_name $stub -net_name ${stub}_net
+        } else {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$inner getName]] \
+                -location $location -buffer_name $stub -net_name ${stub}_net
+        }
+        lappend stubs $stub
+    }
+}
+utl::info FLW 997 "Stub buffers in front of or behind shared port buffers: [llength $stubs]"
+
 # Port buffers beside the new pins
 # Each result port has its own buffer from the flow. It goes to the first row below its pin, so
 # that the long wire from the east is inside the block, where the repair can buffer it.
@@ -190,8 +227,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A net stays free only if every load on it may change: the resizer stops (RSZ-3006) when a
+# buffer it places ahead of loads would take a held pin, so a net that reaches a held cell is
+# held too, whichever cell drives it.
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $scope_nets [$net getName]]} {
+    set held [expr {[$net getSigType] in {POWER GROUND CLOCK} || ![dict exists $scope_nets [$net getName]]}]
+    foreach iterm [$net getITerms] {
+        if {!$held && [$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+            set held 1
+        }
+    }
+    if {$held} {
         $net setDoNotTouch 1
         incr held_nets
     }
@@ -202,8 +248,11 @@ utl::info FLW 995 "Held for the repair: $held_cells instances, $held_nets nets"
 # The setup margin covers the new wires, which are timed on Steiner estimates until they are
 # routed and extracted. Hold is not repaired here, because the moved pins only lengthen their
 # paths, and a hold buffer on a held register's output stops the repair (RSZ-3009).
+# A free cell may still have a held input net, and pin swaps, gate clones and buffer removal
+# each connect a pin to the cell's input nets (ODB-0373 on a held net), so the repair sizes,
+# swaps thresholds and buffers only.
 repair_design -verbose
-repair_timing -setup -setup_margin 20 -verbose
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 eco_figures "After the repair"
 
 foreach inst [$block getInsts] {
