@@ -9,7 +9,7 @@ first drafted. Rows W1 to W3 are weaknesses found after the RTL was written, row
 C8 are faults found in closure of the routed block that changed the design or the flow,
 rows E1 to E4 are faults that the I/O ECO work found, rows F1 to F3 are faults of
 release 1.0's timing ECO and hand-off views, rows G1 to G6 are faults of release 1.0's RTL
-and build that could be seen at the ports or in its recipe, and rows G7 and G8 are faults of
+and build that could be seen at the ports or in its recipe, and rows G7 to G9 are faults of
 the flow that the first layout of the mended RTL found. Rule
 numbers refer to the section Ordering rules and interlocks of
 :doc:`Madura-UMQ plan <plan>`, and bench runs are named by their ``test=`` argument.
@@ -434,3 +434,16 @@ numbers refer to the section Ordering rules and interlocks of
      - The incremental global route may finish with overflow, and the detailed route and its
        gate judge the result.
      - Run ``eighth_pass``, trial from the timing ECO: one try to 0 router marks
+   * - G9
+     - The I/O ECO's repair stopped with ODB-0373 and, without pin swaps and clones, with
+       RSZ-3006. ``res_valid`` now also feeds the credit return and ``res_ready`` a wide cone,
+       so nets inside the repair scope reached held cells, and the resizer tried to connect
+       held pins and nets.
+     - high
+     - A port buffer whose inner net reaches other cells gets a stub buffer at its old place,
+       so the long wire to the moved pin is a net of its own. A net that reaches a held cell
+       is held, and the repair sizes, swaps thresholds and buffers, with no pin swap, clone
+       or buffer removal.
+     - Trial on run ``eighth_pass``'s base: 11 stubs, every port path met after the repair
+       (arrivals +25.0 ps, ``res_ready`` +20.3 ps, outputs +25.1 ps at SS); run
+       ``ninth_pass``

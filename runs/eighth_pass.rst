@@ -103,6 +103,35 @@ nets beside held ones. After moving the pins, the result outputs read -122.9 ps 
 repair without pin swaps and gate clones was tried once on the same base and stopped too
 (RSZ-3006, failed to insert a buffer before the loads of ``scan/net11570``), and is not kept.
 
+The I/O ECO with the scope fix
+------------------------------
+
+The repair scope was then closed (review row G9). A port buffer whose inner net reaches other
+cells gets a stub buffer at its old place, so that the long wire to the moved pin is a net of
+its own, a net that reaches a held cell is held, and ``repair_timing`` runs without pin swaps,
+gate clones and buffer removal. The ECO was run again on the same trial base, at commit
+b622305 with 7 threads for its route, by hand (``eco/io_eco.tcl``, then the route, report and
+GDS steps of ``make io-eco``). Its own figures at SS, on the base's parasitics with Steiner
+estimates for the changed nets:
+
+=======================  ==============  ================
+Paths                    Pins moved      After repair
+=======================  ==============  ================
+from ``arr_*``, setup    -38.0 ps        +25.0 ps
+from ``res_ready``       -227.5 ps       +20.3 ps
+to ``arr_ready, res_*``  -100.7 ps       +25.1 ps
+from ``arr_*``, hold FF  +10.6 ps        +10.6 ps
+=======================  ==============  ================
+
+Eleven stubs went in, ``repair_design`` inserted 186 buffers on the 97 moved nets, and 568
+nets were routed again. The detailed route took one try, 9,855, 635, 323, 2, 2 and 0 marks in
+38 minutes, and ``scripts/route_gate.py`` passed. ``make check-eco`` passed (445 instances
+changed, 0.41% of the base, and no register, clock gate, macro or clock-tree cell changed).
+``signoff run signoff/umq_eco.toml --only slack,clocks,electrical,frozen,goals,antenna,structure``
+passed slack (setup +6.5 ps, hold +8.7 ps), clocks, electrical, frozen and structure, and
+counted 473 changed cells against the bound. Its goals check failed only because a partial run
+measures neither the bench's figures nor the die area. This is no sign-off of the revision.
+
 Figures
 -------
 
@@ -128,8 +157,8 @@ Bench                          1.000 appends, 8 entries    1.000 appends, 8 entr
 Timing ECO                     1 h 55 min                  43 min
 =============================  ==========================  ==========================
 
-The I/O ECO's changed-cell bound in ``signoff/umq_eco.toml`` (4,260) lies below 4% of this
-base (4,318 of 107,969). The base's layout picture is ``runs/eighth_pass.png``, drawn by
+The I/O ECO's changed-cell bound in ``signoff/umq_eco.toml`` is now 4,318, which is 4% of this
+base's 107,969 instances. The base's layout picture is ``runs/eighth_pass.png``, drawn by
 ``scripts/gds_picture.py`` from its GDS. The reset check's failing case, which now leaves the flop behind
 ``ring_out_valid`` open, was run on the trial's netlist (``make test-reset-sim``) and failed as
 it must (``UNKNOWN ring_out_valid = x``, ``RESET FAIL 132 unknown samples``).
@@ -139,7 +168,5 @@ What was not run or stays open
 
 - No release run has passed. Release 1.1 needs one ``make signoff`` of a commit with the
   fixes above and a working I/O ECO, from a clean clone, started once and left alone.
-- The I/O ECO's repair does not run on the new RTL (ODB-0373). Its scope has to cover the
-  nets that ``res_valid`` and ``res_ready`` now share with the reset and the credit logic, or
-  hold them in a way that the resizer accepts.
+- The I/O ECO with the scope fix was judged on the trial base by a partial sign-off run only.
 - The trial's sign-off is of a build taken on by hand, and its runs/signoff.csv was not kept.

@@ -38,6 +38,7 @@ eighth_pass (1st)      clock tree         n/a       n/a       n/a      n/a      
 eighth_pass            detailed route     -3.0      -0.026    +10.0    0         0        n/a         eighth_pass.rst
 timing_eco (8th)       sign-off           +10.8     0         +8.7     n/a       0        13,570      eighth_pass.rst
 io_eco (8th)           repair             n/a       n/a       n/a      n/a       n/a      n/a         eighth_pass.rst
+io_eco (8th, fixed)    partial sign-off   +6.5      0         +8.7     n/a       0        n/a         eighth_pass.rst
 =====================  =================  ========  ========  =======  ========  =======  ==========  ======================
 
 ``frozen_placement`` is the placement on the frozen outline (50.0% utilization).
@@ -80,4 +81,5 @@ attempt stopped in the clock-tree stage, and its row gives the second attempt's 
 global routing (WNS, TNS and hold) and after detailed routing. That attempt stopped in the
 timing ECO's global route, and ``timing_eco (8th)`` is the same build taken on from there by
 hand with the fix, judged by a whole ``signoff run`` (SIGNOFF PASS). ``io_eco (8th)`` stopped in
-its repair.
+its repair, and ``io_eco (8th, fixed)`` is the same ECO with the scope of review row G9, on the
+same base, judged by sign-off's slack, clocks, electrical, frozen and structure checks only.
