@@ -39,6 +39,9 @@ eighth_pass            detailed route     -3.0      -0.026    +10.0    0        
 timing_eco (8th)       sign-off           +10.8     0         +8.7     n/a       0        13,570      eighth_pass.rst
 io_eco (8th)           repair             n/a       n/a       n/a      n/a       n/a      n/a         eighth_pass.rst
 io_eco (8th, fixed)    partial sign-off   +6.5      0         +8.7     n/a       0        n/a         eighth_pass.rst
+ninth_pass             detailed route     -3.0      -0.026    +10.0    0         0        n/a         ninth_pass.rst
+timing_eco (9th)       sign-off           +10.8     0         +8.7     n/a       0        13,570      ninth_pass.rst
+io_eco (9th)           sign-off           +6.5      0         +8.7     n/a       0        13,623      ninth_pass.rst
 =====================  =================  ========  ========  =======  ========  =======  ==========  ======================
 
 ``frozen_placement`` is the placement on the frozen outline (50.0% utilization).
@@ -48,7 +51,7 @@ detailed routing stopped after the fourth iteration with DRT-0206 (the count sho
 that row are from its global-routing database. ``first_pass_route3`` is the third
 pass, with the register files set on their tracks: it routed clean, and its row gives the
 figures of the whole ``signoff run`` on extracted parasitics (setup at SS in ``func``, hold at
-FF). The README's figures come from it, made from the RTL of commit d8c3619. The
+FF). The README's figures once came from it, made from the RTL of commit d8c3619. The
 ``clock_tree`` runs 10 and 11 rebuild the tree on its placement and are judged by the clock
 check, without timing repair. ``timing_eco`` is the scripted ECO on its routed database: its
 figures are the repair's reading on extracted parasitics in memory, and its detailed routing
@@ -67,7 +70,7 @@ deck did not confirm. ``io_eco (5th)`` is the delivered ECO revision, judged by 
 ``signoff run`` of ``signoff/umq_eco.toml`` (SIGNOFF PASS).
 ``sixth_pass`` is one ``make signoff`` of commit d5a344b from a clean clone, started once and
 left alone; its three rows give the same kinds of figures as the fifth pass's rows, and equal
-them. The README's figures come from it.
+them. The README's figures for release 1.0 come from it.
 ``seventh_pass`` rebuilt the base from the release 1.0 flow up to its final database and
 repeated ``sixth_pass``. ``eco_session`` is its timing ECO routed in one new session without
 the rerouted net list; it stopped with DRT-1231 in the third iteration, as the first round of
@@ -83,3 +86,7 @@ timing ECO's global route, and ``timing_eco (8th)`` is the same build taken on f
 hand with the fix, judged by a whole ``signoff run`` (SIGNOFF PASS). ``io_eco (8th)`` stopped in
 its repair, and ``io_eco (8th, fixed)`` is the same ECO with the scope of review row G9, on the
 same base, judged by sign-off's slack, clocks, electrical, frozen and structure checks only.
+``ninth_pass`` is one ``make signoff`` of commit b622305 (tag ``v1.1``) from a clean clone,
+started once and left alone. Its base rows equal the eighth pass's, ``timing_eco (9th)`` and
+``io_eco (9th)`` are each judged by a whole ``signoff run`` (SIGNOFF PASS), and the README's
+figures and runs/signoff.csv come from it.
