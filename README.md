@@ -130,7 +130,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus
 This runs the lock, design, bench, coverage and mutant checks of `signoff` on the RTL, the flow
 through global placement at full size, `signoff run --early` on the placed database, and
 the floorplan, abstract clock-pin and route gate checks with their own failing cases. CI runs
-it through `.ci/run`. On a clean clone of commit b18b7b6 it passed 8 of 8 in 23 minutes with
+it through `.ci/run`. On a clean clone of commit e496eac it passed 8 of 8 in 21 minutes with
 an empty HOME, and CI on commit d5a344b passed in 15 minutes. Its longest path is synthesis and
 the global placement of the full design (4 and 12 minutes), and the other checks run beside
 them.
