@@ -73,8 +73,9 @@ Units
      - either
      - Two-flop synchronizer for a reset input, giving a synchronous reset
 
-Data inputs are registered at the port and ready outputs come from flops, so no combinational
-path crosses the block boundary.
+Data inputs are registered at the port, and the ready outputs and ``res_valid`` come from
+flops gated only by the synchronized reset, so no combinational path crosses the block
+boundary.
 
 Storage
 -------
@@ -198,12 +199,12 @@ because A1 never stalls.
      - The match word is written to its bank and the handle to the handle store at edge 2,
        and the valid bit is set at the same edge.
 
-``arr_ready`` is a flop. It is set for the next cycle when the free segments and the free
-slots, counted after this edge's pop, are both at least three, or at least four when an
-arrival is accepted at this edge, because that arrival's need for a segment is known only in
-A1. Returned segments and freed slots count one cycle later, to keep them out of the ready
-path, so ready can drop for one cycle when exactly three remain. The reserve of three covers
-the arrivals that are accepted before a low ready takes effect.
+``arr_ready`` is a flop, masked by the synchronized reset, that is set for the next cycle when
+the free segments and the free slots, counted after this edge's pop, are both at least three,
+or at least four when an arrival is accepted at this edge, because that arrival's need for a
+segment is known only in A1. Returned segments and freed slots count one cycle later, to keep
+them out of the ready path, so ready can drop for one cycle when exactly three remain. The
+reserve of three covers the arrivals that are accepted before a low ready takes effect.
 
 Scan
 ~~~~
@@ -1089,8 +1090,9 @@ macros are not on the chains.
 Timing budget
 -------------
 
-Inputs go straight into a port register and outputs come straight from one, so each port
-budget covers only the wire and setup, or clock-to-output and wire.
+Inputs go straight into a port register and outputs come straight from one, except that
+``arr_ready``, ``req_ready`` and ``res_valid`` pass an AND gate with the synchronized reset, so
+each port budget covers only the wire and setup, or clock-to-output and wire.
 
 .. list-table::
    :header-rows: 1
