@@ -9,8 +9,9 @@ first drafted. Rows W1 to W3 are weaknesses found after the RTL was written, row
 C8 are faults found in closure of the routed block that changed the design or the flow,
 rows E1 to E4 are faults that the I/O ECO work found, rows F1 to F3 are faults of
 release 1.0's timing ECO and hand-off views, rows G1 to G6 are faults of release 1.0's RTL
-and build that could be seen at the ports or in its recipe, and rows G7 to G9 are faults of
-the flow that the first layout of the mended RTL found. Rule
+and build that could be seen at the ports or in its recipe, rows G7 to G9 are faults of
+the flow that the first layout of the mended RTL found, and row G10 is a fault of release
+1.1's RTL that could be seen at the ports. Rule
 numbers refer to the section Ordering rules and interlocks of
 :doc:`Madura-UMQ plan <plan>`, and bench runs are named by their ``test=`` argument.
 
@@ -447,3 +448,15 @@ numbers refer to the section Ordering rules and interlocks of
      - Trial on run ``eighth_pass``'s base: 11 stubs, every port path met after the repair
        (arrivals +25.0 ps, ``res_ready`` +20.3 ps, outputs +25.1 ps at SS); run
        ``ninth_pass``
+   * - G10
+     - Four long misses of ring 1 hold the scan slots while request B of ring 0 waits in the
+       admission register, and ring 0 is disabled. Request C of ring 0, accepted after the
+       write's response, is marked invalid and admitted with an empty first row, but its
+       start was still guessed one place after B's claim. S4 found ``scan`` before that place
+       and sent C back to ``scan``, where it read ring 0 like a valid request and took the
+       message with tag 0 instead of missing.
+     - high
+     - A request marked invalid takes no guess, so S4 finishes it with a miss on its empty
+       first row and never sends it back to ``scan`` (rule 4, ``umq_scan``).
+     - ``test=flush``, phase ``request_after_disable`` (fails on release 1.1 with C's hit on
+       tag 0; B takes tag 5, C and D miss, and the flush empties ring 0)

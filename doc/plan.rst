@@ -291,7 +291,9 @@ request, that is after the place which that request is expected to take. S4 send
 scan if ``scan`` has not reached that place, and otherwise the guess is confirmed. Without
 this, one ring with in-order hits ran at about 0.5 requests per cycle. A claim on the last
 place of the tail segment has no successor yet, and the request then starts at ``scan``. A
-request sent back when ``scan`` has passed its bound finishes with a miss.
+request sent back when ``scan`` has passed its bound finishes with a miss. A request marked
+invalid in S1 takes no guess: its one row is empty, so S4 finishes it with a miss and never
+sends it back to ``scan``, where it would read the ring like a valid request.
 
 The hold on guessed first rows matters after a request has been sent back. Suppose that
 ``scan`` stands at offset 5, request C of a ring still waits to issue its guessed first row
@@ -498,11 +500,13 @@ The pipeline model checks these rules, and the bench tests them.
    request of the ring before a younger one reads it, through the issue check and the S4 check
    described under Admission and issue, and S4 applies the holes of the two previous hits. A
    younger request therefore cannot take an entry that an older one matches.
-4. A request admitted behind an older one whose first-row outcome is open starts one place
-   after that request's claim, and S4 sends it back to scan if ``scan`` has not reached that
-   place. Until S4 has confirmed that guess, the request counts as having read no row. A
+4. A valid request admitted behind an older one whose first-row outcome is open starts one
+   place after that request's claim, and S4 sends it back to scan if ``scan`` has not reached
+   that place. Until S4 has confirmed that guess, the request counts as having read no row. A
    younger first row of the ring waits while the guessed first row is not yet issued, and a
-   younger row that reaches S4 while the guess is open is sent back to scan.
+   younger row that reaches S4 while the guess is open is sent back to scan. A request marked
+   invalid takes no guess and finishes with a miss on its empty first row, so it never goes
+   back to scan.
 5. The head segment retires once the ring has more than one segment, ``scan`` lies beyond it,
    no admitted request started in it, the squeeze does not own the ring and no flush is
    running. A waiting request holds nothing, because it reads ``scan`` only at admission and

@@ -417,7 +417,9 @@ module umq_scan
 
   // Expected start: the youngest request of the ring still waiting for its first row's
   // outcome is taken to match its own claim, so this one claims the next place. The place
-  // after a claim is found while the claiming request sits in the admission register.
+  // after a claim is found while the claiming request sits in the admission register. A
+  // request marked invalid takes no guess, so that S4 finishes it on its empty first row and
+  // never sends it back to scan.
   logic                       entry_successor_valid;
   logic [SEGMENT_BITS-1:0]    entry_successor_segment;
   logic [POSITION_BITS-1:0]   entry_successor_position;
@@ -560,7 +562,7 @@ module umq_scan
     entry_select <= issue_select;
     entry_bound <= head_bound;
     entry_invalid <= head_invalid;
-    entry_predicted <= predicted;
+    entry_predicted <= predicted && !head_invalid;
     entry_empty <= admit_empty;
     entry_segment <= start_segment;
     entry_claim <= start_position;

@@ -1935,6 +1935,7 @@ module umq_tb;
       check_status(1, "after the held requests");
 
       flush_behind_pass();
+      request_after_disable();
     endtask
 
     // Ring 1 has a hole in every other place, so CONFIG 127 starts a normal pass on it, and
@@ -1987,6 +1988,50 @@ module umq_tb;
       enable_ring_when_flushed(0, 4);
       for (int k = model.count(1); k > 0; k--) push_take_oldest(1);
       wait_quiet();
+    endtask
+
+    // Four misses over 113 rows of ring 1 hold the scan slots, so request B of ring 0 waits
+    // in the admission register while ring 0 is disabled. B was accepted with the ring enabled
+    // and takes its message. C and D come after the write's response and must miss, although C
+    // is admitted behind B's claim, and the flush then removes the rest of ring 0.
+    static task request_after_disable();
+      bit error;
+      logic [31:0] data;
+      logic [31:0] echo;
+      int b_id;
+
+      queue_reset(12);
+      for (int k = 0; k < 900; k++) push_arrival(1, 1, 32'h0fc0_0000 + k, k % 4);
+      for (int k = 0; k < 20; k++) push_arrival(0, 1, k, k % 4);
+      wait_arrivals(4000, "request after a disable setup");
+      wait_quiet();
+
+      for (int k = 0; k < 4; k++) push_request(1, 9, 1'b0, 32'h0000_0bad, 32'hffff_ffff);
+      push_request(0, 1, 1'b0, 32'd5, 32'hffff_ffff);
+      while (request_queue.size() != 0) @(posedge clk);
+      b_id = -1;
+      for (int id = 0; id < 256; id++) begin
+        if (id_in_flight[id] && accepted_ring[id] == 0) b_id = id;
+      end
+      if (b_id < 0) fail("request B of ring 0 not in flight after its acceptance");
+
+      reg_access(1'b1, ADDRESS_RING_CTRL + 0, 32'h0, error, echo);
+      if (error) fail("disabling ring 0 answered with an error");
+      model.set_enable(0, 1'b0);
+      $display("ring 0 disabled at clk edge %0d, request B accepted at edge %0d", cycle, accepted_edge[b_id]);
+      if (!id_in_flight[b_id]) fail("request B finished before the disable's response, so C is not admitted behind it");
+      push_request(0, 0, 1'b1, 32'h0, 32'h0);
+      push_request(0, 1, 1'b0, 32'd0, 32'hffff_ffff);
+      wait_quiet();
+
+      for (int poll = 0; poll < 200; poll++) begin
+        reg_read(ADDRESS_RING_CTRL + 0, data);
+        if (!data[1]) break;
+        if (poll == 199) fail("flush of ring 0 did not finish after the requests behind the disable");
+      end
+      check_ring_counters(0, "requests behind the disable");
+      check_global_counters("requests behind the disable");
+      enable_ring_when_flushed(0, 20);
     endtask
 
     // Queue reset run
