@@ -2491,6 +2491,28 @@ module umq_tb;
       $display("FIGURE row_step_cycles %0d", largest_step);
       if (largest_step > 1) fail($sformatf("a further row added %0d cycles", largest_step));
 
+      // Oldest-first requests of one ring two to four edges apart. The request before each one
+      // is in a scan slot with its first row's outcome open, so each starts one place after that
+      // request's claim and hits in the first row that it reads, also where that place lies in
+      // the next row.
+      for (int spacing = 2; spacing <= 4; spacing++) begin
+        for (int k = 0; k < 32; k++) push_arrival(5, 3, 32'h0040_0000 + k, k % 4);
+        wait_arrivals(400, "spaced requests setup");
+        cycles(30);
+        window_results = 0;
+        window_start = cycle + 2;
+        window_end = window_start + 1000;
+        at = cycle + 4;
+        for (int k = 0; k < 32; k++) push_take_oldest(5, at + spacing * k);
+        wait_quiet();
+        window_end = 0;
+        $display("requests %0d edges apart: latency %0d to %0d", spacing, window_latency_min, window_latency_max);
+        if (window_results != 32 || window_latency_max != latency[0]) begin
+          fail($sformatf("%0d of 32 requests %0d edges apart taken, latency %0d to %0d, expected all at %0d",
+                         window_results, spacing, window_latency_min, window_latency_max, latency[0]));
+        end
+      end
+
       // Requests on every edge to a ring with a tail segment full of holes are all taken at once,
       // with the squeeze wanted
       for (int ring = 0; ring < 5; ring++) begin
