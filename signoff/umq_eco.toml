@@ -76,15 +76,14 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
-# At most 4% of the base's instances may be added, removed, resized or moved. The flow made
-# the base of release 1.1's RTL with 107,969 instances without filler at its pinned 8 threads
-# (runs eighth_pass and ninth_pass), and 4% of that is 4,318. The bound is taken again from
-# the release run's base of the current RTL when its count differs. make check-eco computes
-# the share against the base it is given.
+# At most 4% of the base's instances may be added, removed, resized or moved. The flow makes
+# the base of this RTL with 107,894 instances without filler at its pinned 8 threads (run
+# tenth_pass), and 4% of that is 4,315. make check-eco computes the share against the base it
+# is given.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 4318
+max = 4315
 
 [[macro]]
 name = "fakeregfile_128x64"
