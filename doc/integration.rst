@@ -173,7 +173,7 @@ The top balances its neighbours against the ``clk`` tree of the block, which mus
 350 ps of insertion delay and 80 ps of skew at SS and at FF. Both are measured by
 ``make check-clock-tree`` over the registers and the 24 register-file clock pins, taking the
 latest arrival after the pin (derated late) at SS and the earliest (derated early) at FF, on
-the extracted parasitics of release 1.1 (run ``ninth_pass``).
+the extracted parasitics of release 1.2 (run ``tenth_pass``).
 
 .. list-table::
    :header-rows: 1
@@ -185,20 +185,20 @@ the extracted parasitics of release 1.1 (run ``ninth_pass``).
      - I/O ECO
    * - Insertion delay at SS
      - 350 ps
-     - 291.1 ps
-     - 291.8 ps
+     - 297.8 ps
+     - 298.0 ps
    * - Skew at SS
      - 80 ps
-     - 59.2 ps
-     - 59.1 ps
+     - 67.7 ps
+     - 67.1 ps
    * - Insertion delay at FF
      - 350 ps
-     - 167.2 ps
-     - 167.6 ps
+     - 169.9 ps
+     - 169.9 ps
    * - Skew at FF
      - 80 ps
-     - 34.4 ps
-     - 34.3 ps
+     - 38.4 ps
+     - 37.9 ps
 
 The Liberty models also carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs on ``clk``, from which the top can read the insertion delay of the revision that it
@@ -207,16 +207,16 @@ integrates.
 Power and IR drop
 -----------------
 
-The block draws 38.6 mW in the base revision and 38.7 mW in the I/O ECO revision, in the
-sign-off runs of release 1.1 (run ``ninth_pass``). The figure is taken at the typical corner
+The block draws 38.6 mW in the base revision and 38.8 mW in the I/O ECO revision, in the
+sign-off runs of release 1.2 (run ``tenth_pass``). The figure is taken at the typical corner
 in ``func``, with the activity of the sustained workload bench run (``test=workload``) on the
 final netlist and its extracted parasitics, at 1.111 ns on ``clk`` and 5 ns on ``ring_clk``. Glitch power is not counted. Of
 the total, 24.0 mW are the twelve register files at an assumed 2.0 mW each, because the kit's
 view of the macro carries only placeholder power tables.
 
 The static drop inside the block is limited to 2% of the supply on each rail, VDD and VSS, at
-that power and with ideal supplies at the M9 pins. Sign-off reads 1.64% (11.5 mV) on VDD
-in the base and 1.65% in the I/O ECO revision of release 1.1, and 1.48% on VSS in each. The
+that power and with ideal supplies at the M9 pins. Sign-off reads 1.56% (10.9 mV) on VDD
+in each revision of release 1.2, and 1.49% (10.4 mV) on VSS in each. The
 top's own drop down to those pins adds to it.
 
 Register-file estimates
@@ -272,7 +272,7 @@ pins and the new budgets need.
      -
      - Buffers and sizes on the paths between ``arr_*`` or ``res_*`` and their registers, at
        most 4% of the base instances without fill added, removed, resized or moved
-       (4,318 of 107,969 in release 1.1)
+       (4,315 of 107,894 in release 1.2)
    * - Constraints
      - ``constraints/umq_func.sdc``, ``umq_shift.sdc``
      - ``eco/umq_func.sdc``, ``umq_shift.sdc``

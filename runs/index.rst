@@ -42,6 +42,9 @@ io_eco (8th, fixed)    partial sign-off   +6.5      0         +8.7     n/a      
 ninth_pass             detailed route     -3.0      -0.026    +10.0    0         0        n/a         ninth_pass.rst
 timing_eco (9th)       sign-off           +10.8     0         +8.7     n/a       0        13,570      ninth_pass.rst
 io_eco (9th)           sign-off           +6.5      0         +8.7     n/a       0        13,623      ninth_pass.rst
+tenth_pass             detailed route     -0.8      -0.002    +10.0    0         0        n/a         tenth_pass.rst
+timing_eco (10th)      sign-off           +4.3      0         +6.7     n/a       0        13,564      tenth_pass.rst
+io_eco (10th)          sign-off           +4.2      0         +7.4     n/a       0        13,618      tenth_pass.rst
 =====================  =================  ========  ========  =======  ========  =======  ==========  ======================
 
 ``frozen_placement`` is the placement on the frozen outline (50.0% utilization).
@@ -88,5 +91,9 @@ its repair, and ``io_eco (8th, fixed)`` is the same ECO with the scope of review
 same base, judged by sign-off's slack, clocks, electrical, frozen and structure checks only.
 ``ninth_pass`` is one ``make signoff`` of commit b622305 (tag ``v1.1``) from a clean clone,
 started once and left alone. Its base rows equal the eighth pass's, ``timing_eco (9th)`` and
-``io_eco (9th)`` are each judged by a whole ``signoff run`` (SIGNOFF PASS), and the README's
-figures and runs/signoff.csv come from it.
+``io_eco (9th)`` are each judged by a whole ``signoff run`` (SIGNOFF PASS).
+``tenth_pass`` is one ``make signoff`` of commit 3474a1d (tag ``v1.2``) from a clean clone,
+started once and left alone, on the RTL with the mend of review row G10. Its first row gives
+the figures at global routing after repair and after detailed routing, ``timing_eco (10th)``
+and ``io_eco (10th)`` are each judged by a whole ``signoff run`` (SIGNOFF PASS), and the
+README's figures and runs/signoff.csv come from it.
